@@ -1,0 +1,480 @@
+ALF estimator interface
+=======================
+
+You connect ``alf_est`` to the loop-filter stage, the statistics DMA, the ALF
+filter stage and the register bus. This page gives every port, beat format,
+register and reset rule that you need to drive the block or to verify it.
+Everything on the stream ports is on ``clk``. The register port is on
+``cfg_clk``, which is asynchronous to ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous input
+   * - ``cfg_clk``
+     - in
+     - 1
+     - Configuration clock, 5 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - Configuration reset, active low, asynchronous input
+   * - ``smp_valid``
+     - in
+     - 1
+     - Sample beat valid
+   * - ``smp_ready``
+     - out
+     - 1
+     - Sample beat accepted when high with ``smp_valid``
+   * - ``smp_data``
+     - in
+     - 48
+     - Sample beat, see `Sample beat`_
+   * - ``sto_tvalid``
+     - out
+     - 1
+     - Per-CTU statistics out, AXI4-Stream
+   * - ``sto_tready``
+     - in
+     - 1
+     -
+   * - ``sto_tdata``
+     - out
+     - 128
+     - See `Statistics beats`_
+   * - ``sto_tlast``
+     - out
+     - 1
+     - High on the 18th beat of each CTU
+   * - ``sti_tvalid``
+     - in
+     - 1
+     - Per-CTU statistics back in, AXI4-Stream
+   * - ``sti_tready``
+     - out
+     - 1
+     -
+   * - ``sti_tdata``
+     - in
+     - 128
+     - Same format as ``sto_tdata``
+   * - ``sti_tlast``
+     - in
+     - 1
+     - Expected on the 18th beat of each CTU
+   * - ``flt_valid``
+     - out
+     - 1
+     - Filter parameters to the ALF filter stage
+   * - ``flt_ready``
+     - in
+     - 1
+     -
+   * - ``flt_data``
+     - out
+     - 64
+     - See `Filter stream`_
+   * - ``flt_last``
+     - out
+     - 1
+     - High on the last beat of a frame's parameters
+   * - ``reg_req``
+     - in
+     - 1
+     - Register request
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - Byte address, multiple of 4
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - One-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs
+
+The streams follow the AXI4-Stream handshake. A beat transfers on a rising
+edge of ``clk`` at which valid and ready are both high. A source never drops
+valid or changes data before its beat transfers. ``alf_est`` never makes a
+valid depend on a ready of the same port, and its ready outputs do not depend
+combinationally on any input.
+
+Sample beat
+-----------
+
+The loop-filter stage sends each CTU as three component blocks, luma, Cb and
+Cr, and the CTUs of a frame in raster order. A block is sent with its
+three-sample border as a bordered array of ``(w + 6) x (h + 6)`` samples in
+raster order, two horizontally adjacent samples a beat. Here ``w`` and ``h``
+are the block's width and height without the border: 64 for a full luma
+block, 32 for a full chroma block, and less at the right and bottom edges of
+the picture. The loop-filter stage fills the border outside the picture by
+its own padding rule. Both ``w`` and ``h`` must be multiples of 8 for luma and
+of 4 for chroma.
+
+Each beat also carries the two original samples whose windows it completes.
+A window is centred on an inner sample. The window centred on bordered
+position (row ``y``, column ``x``) is complete when the sample at
+``(y + 3, x + 3)`` arrives. So the beat that holds bordered samples
+``(r, c)`` and ``(r, c + 1)``, with ``r >= 6`` and ``c >= 6``, carries the
+original samples at inner positions ``(r - 6, c - 6)`` and ``(r - 6, c - 5)``,
+that is three rows and three columns behind. Every other beat carries zero in
+both original fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``rec0``
+     - Reconstructed sample at column ``c``
+   * - 19:10
+     - ``rec1``
+     - Reconstructed sample at column ``c + 1``
+   * - 29:20
+     - ``org0``
+     - Original sample of the window that ``rec0`` completes, else 0
+   * - 39:30
+     - ``org1``
+     - Original sample of the window that ``rec1`` completes, else 0
+   * - 40
+     - ``row_last``
+     - Last beat of a bordered row
+   * - 41
+     - ``block_last``
+     - Last beat of the block
+   * - 42
+     - ``frame_first``
+     - First beat of a frame (first beat of its first luma block)
+   * - 43
+     - ``frame_last``
+     - Last beat of a frame (last beat of its last Cr block)
+   * - 45:44
+     - ``comp``
+     - 0 luma, 1 Cb, 2 Cr, constant over a block
+   * - 47:46
+     - reserved
+     - Must be 0
+
+The first beat after a reset, and the first beat after a ``frame_last`` beat,
+must have ``frame_first`` set. The number of CTUs in the frame must equal the
+picture size in CTUs that is configured for that frame.
+
+Statistics beats
+----------------
+
+For every luma block, ``sto_`` carries the block's 54 sums as 18 beats, in
+term order. Beat ``w`` (0 to 17) holds terms ``3w``, ``3w + 1`` and
+``3w + 2``. Terms 0 to 44 are the autocorrelation sums ``E(i, j)``,
+``i <= j``, numbered row by row over the upper triangle, so that term 0 is
+``E(0, 0)``, term 8 is ``E(0, 8)``, term 9 is ``E(1, 1)`` and term 44 is
+``E(8, 8)``. Terms 45 to 53 are the cross sums ``y(0)`` to ``y(8)``.
+``sto_tlast`` is high on beat 17. Chroma blocks are not streamed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 41:0
+     - Term ``3w``, unsigned
+   * - 83:42
+     - Term ``3w + 1``, unsigned
+   * - 125:84
+     - Term ``3w + 2``, unsigned
+   * - 127:126
+     - 0
+
+The statistics DMA stores the stream and, when ``sti_tready`` rises for the
+decision pass of that frame, returns the same beats on ``sti_`` in the same
+order. ``alf_est`` counts 18 beats a CTU and takes ``sti_tlast`` only as a
+check: a ``sti_tlast`` that is missing on beat 17, or present on another
+beat, sets the ``sti_error`` status bit, and the pass goes on by the count.
+
+Filter stream
+-------------
+
+After a frame's decision pass, ``flt_`` carries the frame's parameters, one
+beat after the other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Beat
+     - Content
+   * - 0
+     - Header
+   * - 1
+     - Region map
+   * - 2 to ``1 + G``
+     - Luma coefficients of groups 0 to ``G - 1``, ``G`` the number of groups
+   * - ``2 + G``
+     - Cb coefficients
+   * - ``3 + G``
+     - Cr coefficients
+   * - ``4 + G`` on
+     - CTU flags, ``ceil(N / 64)`` beats for ``N`` CTUs; ``flt_last`` on the last
+
+Header beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Frame number, counted from 0 after a core reset, modulo 256
+   * - 8
+     - ``luma_on``: ``luma_en`` of the frame's configuration
+   * - 9
+     - ``cb_on``: ``cb_en``, and the Cb filter cost below the identity cost
+   * - 10
+     - ``cr_on``: ``cr_en``, and the Cr filter cost below the identity cost
+   * - 15:11
+     - ``G``, number of luma groups, 1 to 16
+   * - 23:16
+     - Picture width in CTUs
+   * - 31:24
+     - Picture height in CTUs
+   * - 32
+     - ``clip_outer``: an outer tap of a sent filter was clipped
+   * - 33
+     - ``clip_center``: a centre tap of a sent filter was clipped
+   * - 34
+     - ``pivot_fail``: a sent filter is the identity after a pivot failure
+   * - 63:35
+     - 0
+
+Region map beat: bits ``4r + 3 : 4r`` hold the group number (0 to ``G - 1``)
+of luma region ``r`` in raster order, ``r`` = 0 to 15.
+
+Coefficient beat: bits ``7k + 6 : 7k`` hold tap ``c(k)`` for ``k`` = 0 to 7 as
+a 7-bit two's complement number (-64 to 63), and bits 63:56 hold the centre
+tap ``c(8)``, 0 to 127. The taps are Q6, so a filter with all outer taps 0 and
+a centre of 64 passes its input unchanged.
+
+CTU flag beats: bit ``n mod 64`` of flag beat ``n / 64`` is the luma on/off
+flag of CTU ``n`` in raster order. Unused bits of the last beat are 0. While
+``luma_en`` is 0, every flag is 0.
+
+Registers
+---------
+
+The register port is a request/acknowledge port on ``cfg_clk``. You raise
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
+``reg_ack`` is high. The block raises ``reg_ack`` for exactly one cycle, at
+least one cycle after it sees the request. A write takes effect on the edge at
+which ``reg_ack`` is high, and read data is valid on ``reg_rdata`` during that
+cycle. You can drop ``reg_req`` in the next cycle, or keep it high with new
+fields to start the next request, which is then acknowledged no earlier than
+two cycles after the previous ``reg_ack``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 20 48
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xA1F0_011B
+     - [7:0] lane count (27), [15:8] version (1), [31:16] 0xA1F0
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0x0000_0007
+     - [0] ``luma_en``, [1] ``cb_en``, [2] ``cr_en``
+   * - 0x08
+     - ``PICTURE``
+     - RW
+     - 0x0000_223C
+     - [7:0] width in CTUs, 1 to 64; [15:8] height in CTUs, 1 to 34
+   * - 0x0C
+     - ``LAMBDA``
+     - RW
+     - 0x0000_0100
+     - [15:0] rate weight, Q12.4 in squared-error units a bit
+   * - 0x10
+     - ``COMMIT``
+     - W, R
+     - 0
+     - Write: send the configuration to the core. Read: [0] transfer busy, [1] commit waiting
+   * - 0x14
+     - ``STATUS``
+     - RO
+     - 0
+     - Last decided frame: [7:0] frames decided, modulo 256; [8] ``clip_outer``;
+       [9] ``clip_center``; [10] ``pivot_fail``; [11] ``sti_error``;
+       [12] ``luma_on``; [13] ``cb_on``; [14] ``cr_on``; [19:15] ``G``
+   * - 0x18
+     - ``SOLVES``
+     - RO
+     - 0
+     - Last decided frame: [15:0] longest solve in ``clk`` cycles; [31:16] number of solves
+
+Reads of other addresses return 0, and writes to them are ignored. Reads of
+``CTRL``, ``PICTURE`` and ``LAMBDA`` return the written values, which are the
+staged configuration and not necessarily the one in use.
+
+Writes to ``CTRL``, ``PICTURE`` and ``LAMBDA`` only change the staged
+configuration. A write to ``COMMIT`` copies the staged registers into a frozen
+snapshot and sends it to ``clk`` by a four-phase request and acknowledge. The
+core stores the snapshot as its pending configuration as soon as it arrives.
+The pending configuration is copied into the configuration of a frame when
+that frame's first beat is accepted on ``smp_``, and that frame's decision
+pass uses this copy throughout.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A write to a staged register while a transfer is under way
+     - The staged register changes. The transfer carries the snapshot that
+       was frozen at its commit.
+   * - A write to ``COMMIT`` while a transfer is under way
+     - The commit waits (``COMMIT`` bit 1) and a new snapshot of the staged
+       registers is frozen and sent as soon as the transfer ends. Several
+       waiting commits count as one.
+   * - A snapshot arriving in the core in the cycle in which a frame's first
+       beat is accepted
+     - The frame takes the pending configuration as it was before that cycle.
+       The new snapshot applies from the next frame.
+   * - A read of ``STATUS`` or ``SOLVES`` in the cycle in which the core's
+       status arrives
+     - The read returns the previous value. Both registers change together,
+       so two reads in a row never mix two frames once the second read
+       returns the new frame number.
+   * - Frame ``N + 2`` offered while frame ``N``'s decision pass is still
+       running
+     - ``smp_ready`` stays low after frame ``N + 1``'s last beat until frame
+       ``N``'s pass has sent ``flt_last``. Frame ``N + 2``'s configuration is
+       therefore never taken while frame ``N`` uses that bank.
+
+Resets
+------
+
+Each reset is synchronized in its own clock domain by two flip-flops and
+resets that domain's flip-flops synchronously. While a domain is in reset, no
+port behind it accepts a transfer: ``smp_ready``, ``sti_tready``,
+``sto_tvalid`` and ``flt_valid`` are low during a core reset, and ``reg_ack``
+is low during a configuration reset. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Clears every core flip-flop: accumulators, capture, queues, both
+       banks' record state, the decision pass, the frame number and the
+       pending configuration, which returns to the reset values of the table
+       above. Transfers under way on ``smp_``, ``sto_``, ``sti_`` and ``flt_``
+       are abandoned, and the next frame starts in bank 0. SRAM contents are
+       not cleared and are never read before they are written again. The
+       configuration domain keeps its registers and its ``STATUS``. A
+       configuration transfer that is under way completes after the reset,
+       and the core then holds its snapshot. Otherwise you must write
+       ``COMMIT`` again for the staged configuration to apply.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - Returns the registers to their reset values and cancels a waiting
+       commit. The core keeps its pending and frame configurations and goes
+       on working. A status update that arrives during the reset is lost.
+   * - Both
+     - Both lengths
+     - Both effects.
+
+The 16 cycles of ``rst_n`` cover the two synchronizer stages, the clear of
+every pipeline stage, and the drop of the configuration domain's
+acknowledge, which takes up to two ``cfg_clk`` cycles plus two ``clk`` cycles
+to be seen. The 4 cycles of ``cfg_rst_n`` cover its two synchronizer stages
+and the core's drop of its acknowledge, which takes under 3 ns.
+
+After ``rst_n`` rises, ``smp_ready`` rises within 8 ``clk`` cycles, and a
+beat that is offered from the first cycle on is accepted then. ``sti_tready``
+stays low until a decision pass needs statistics. After ``cfg_rst_n`` rises, a
+request that is raised in the first cycle is acknowledged within 4
+``cfg_clk`` cycles.
+In test mode (``test_mode`` high) both synchronizers are bypassed and the
+reset inputs act directly.
+
+Frame timing
+------------
+
+A frame's last parameter beat (``flt_last``) is sent within 400,000 ``clk``
+cycles of the frame's last sample beat, provided that:
+
+* ``flt_ready`` is high, and the statistics DMA returns the frame on ``sti_``
+  at an average of at least one beat every four cycles from the time that
+  ``sti_tready`` first rises for it;
+* the picture is at most 4096 x 2176 samples (64 x 34 CTUs);
+* each frame takes at least 140,000 cycles at the input, which every
+  picture of 12 CTUs or more meets at the array's rate.
+
+The decision pass of a frame takes at most 269,200 cycles at 64 x 34 CTUs. A
+frame's pass can wait for the previous frame's pass, so the bound needs
+twice that minus 400,000 cycles between frame ends. A shorter frame is
+processed correctly, and back-to-back short frames are held off by
+``smp_ready`` until a bank is free, but the bound then does not hold. The
+array takes one window every two cycles, and ``smp_ready`` can drop at any
+beat.

@@ -1,0 +1,241 @@
+ALF estimator specification
+===========================
+
+``alf_est`` estimates the adaptive loop filter of one AVS2/AVS3 encoder pipe.
+It reads each CTU's reconstructed and original samples, forms the Wiener
+correlation terms of the symmetric 9-coefficient filter (7x7 cross plus 3x3
+square), adds them into 18 region records, and after the frame's last sample
+merges adjacent luma regions, solves one filter for each merged group and
+decides the per-CTU on/off flags. It is one flat block on ASAP7 with one
+1.1 GHz core clock (``clk``), a 200 MHz configuration clock (``cfg_clk``),
+about 50,000 standard cells and 7 SRAM macros. The ports, beat formats,
+registers and reset rules are in the interface description (ALF estimator
+interface). This page gives the function, the arithmetic that the reference
+model and the RTL share bit for bit, and the implementation plan.
+
+Filter and terms
+----------------
+
+The filter has nine taps. With the sample at the window centre ``p(0, 0)``
+and ``p(dy, dx)`` the sample ``dy`` rows below and ``dx`` columns to the
+right, the tap sums are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Tap
+     - Sum ``s(k)``
+   * - 0
+     - ``p(-3, 0) + p(3, 0)``
+   * - 1
+     - ``p(-2, 0) + p(2, 0)``
+   * - 2
+     - ``p(-1, -1) + p(1, 1)``
+   * - 3
+     - ``p(-1, 0) + p(1, 0)``
+   * - 4
+     - ``p(-1, 1) + p(1, -1)``
+   * - 5
+     - ``p(0, -3) + p(0, 3)``
+   * - 6
+     - ``p(0, -2) + p(0, 2)``
+   * - 7
+     - ``p(0, -1) + p(0, 1)``
+   * - 8
+     - ``p(0, 0)``
+
+Taps 0 to 7 are 11-bit unsigned and tap 8 is 10-bit. With ``o`` the original
+sample at the centre, a window adds ``s(i) s(j)`` to ``E(i, j)`` for
+``i <= j`` and ``s(i) o`` to ``y(i)``. The products are exact. The terms are
+numbered as on ``sto_``: term ``t`` for ``t < 45`` is ``E(i, j)`` in row order
+over the upper triangle, and term ``45 + i`` is ``y(i)``. Every window of
+every block is taken, including windows whose neighbourhood reaches into the
+border.
+
+A CTU's block sums fit 34 bits. Region records and accumulators are 42 bits.
+Luma block sums are added into the record of the block's luma region. Chroma
+block sums are shifted right by 2 bits, term by term, before they are added
+into record 16 (Cb) or 17 (Cr), because a whole picture of saturated colour
+would otherwise overflow 42 bits. A luma region of the largest picture, 4096
+x 2176 samples, covers at most 16 x 10 CTUs, and its sums stay below
+``2^41.3``.
+
+Regions and their order
+-----------------------
+
+With ``W`` and ``H`` the picture's width and height in CTUs, a region column
+is ``cw = (W + 1) / 4`` CTUs wide and a region row ``ch = (H + 1) / 4`` CTUs
+tall (integer division). The CTU at column ``x`` and row ``y`` is in region
+column ``min(x / cw, 3)`` and region row ``min(y / ch, 3)``, where a zero
+``cw`` or ``ch`` puts every CTU into column or row 3. The raster region is
+``r = 4 * row + column``. The standard numbers the regions along a connected
+path, and a merged group is a run of consecutive indices in that order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Raster region
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - Index
+     - 0
+     - 1
+     - 4
+     - 5
+     - 15
+     - 2
+     - 3
+     - 6
+     - 14
+     - 11
+     - 10
+     - 7
+     - 13
+     - 12
+     - 9
+     - 8
+
+A region that no CTU falls into has an all-zero record.
+
+Group sums and normalization
+----------------------------
+
+The group of indices ``i`` to ``j`` sums the records of those regions term by
+term into 46-bit unsigned group sums ``G(t)``. The solver shifts all 54 sums
+right by one common amount ``sh = max(0, b - 32)``, where ``b`` is the bit
+length of the largest sum, so that ``A(t) = G(t) >> sh`` is below ``2^32``.
+Below, ``A(i, j)`` is the normalized ``E(i, j)`` (with ``A(j, i) = A(i, j)``)
+and ``Ay(i)`` the normalized ``y(i)``.
+
+Solver arithmetic
+-----------------
+
+The solver works on 48-bit two's complement numbers. Each quantity has a
+fixed binary point, written as the number of fraction bits. A number is held
+as its raw integer, the value times two to the power of its fraction bits.
+Two helper functions define every rounding and limit:
+
+* ``rnd(x, s) = (x + 2^(s - 1)) >> s`` for ``s >= 1``, with ``>>`` the
+  arithmetic shift, that is floor division by ``2^s``;
+* ``sat48(x)`` limits ``x`` to ``-2^47`` to ``2^47 - 1``.
+
+A sum is formed exactly from its terms and limited once, where stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Quantity
+     - Fraction bits
+     - Meaning
+   * - ``a(i, j)``, ``w``, ``d(j)``, ``v``, ``z``
+     - 15
+     - Matrix and right-hand-side scale; ``a(i, j) = A(i, j) * 2^15``
+   * - ``l(i, j)``, ``u``, ``x``
+     - 31
+     - Factor entries and the solution
+   * - ``m(j)``
+     - see below
+     - Reciprocal mantissa of ``d(j)`` with its bit length ``n(j)``
+
+Factorization, for ``j`` = 0 to 8:
+
+1. For ``k < j``: ``v(k) = sat48(rnd(l(j, k) * d(k), 31))``.
+2. For ``i = j`` to 8: ``w(i) = sat48(a(i, j) - sum over k < j of
+   rnd(l(i, k) * v(k), 31))``.
+3. ``d(j) = w(j)``. The pivot fails if ``d(j) <= 0`` or
+   ``d(j) < a(j, j) >> 24``. The group then gets the identity filter (see
+   below) and the factorization stops.
+4. ``n(j)`` is the bit length of ``d(j)`` (1 to 47) and
+   ``m(j) = floor(2^(45 + n(j)) / d(j))``, which lies in ``(2^45, 2^46]``.
+5. For ``i > j``: ``l(i, j) = sat48(rnd(w(i) * m(j), n(j) + 14))``.
+
+Substitution:
+
+1. Forward, for ``i`` = 0 to 8: ``z(i) = sat48((Ay(i) << 15) - sum over
+   k < i of rnd(l(i, k) * z(k), 31))``.
+2. Scale: ``u(i) = sat48(rnd(z(i) * m(i), n(i) + 14))``.
+3. Backward, for ``i`` = 8 down to 0: ``x(i) = sat48(u(i) - sum over k > i of
+   rnd(l(k, i) * x(k), 31))``.
+
+Coefficients:
+
+1. For ``k`` = 0 to 7, ``c(k)`` is ``x(k) * 64`` rounded half away from zero:
+   ``q = (|x(k)| + 2^24) >> 25`` and ``c(k) = q`` or ``-q`` by the sign of
+   ``x(k)``.
+2. Each ``c(k)`` outside -64 to 63 is clipped into that range and sets
+   ``clip_outer``.
+3. ``c(8) = 64 - 2 * (c(0) + ... + c(7))``, clipped into 0 to 127, which sets
+   ``clip_center``. ``x(8)`` is not used.
+
+On a pivot failure the coefficients are the identity filter, ``c(0)`` to
+``c(7)`` = 0 and ``c(8)`` = 64, and ``pivot_fail`` is set.
+
+Cost
+----
+
+Costs are in one absolute scale for every group, 4096 times the squared
+error, less the original samples' energy, which is the same for every choice
+and is left out. For a group with coefficients ``c`` that scale gives
+``c^T E c - 128 c^T y``, and the normalized terms are shifted back by ``sh``.
+
+For a solved group (no pivot failure) the quadratic term is formed from the
+factors. For ``k`` = 0 to 8 with ``l(k, k) = 2^31``:
+
+1. ``f(k) = sat48((c(k) << 16) + sum over i > k of rnd(l(i, k) * c(i), 15))``,
+   with 16 fraction bits;
+2. ``g(k) = sat48(rnd(f(k) * f(k), 32))``, an integer;
+3. ``q = sum over k of rnd(d(k) * g(k), 15)``, exact;
+4. ``p = c(0) Ay(0) + ... + c(8) Ay(8)``, exact;
+5. ``D = (q - 128 p) << sh``.
+
+For the identity filter, ``D_id = (4096 A(8, 8) - 8192 Ay(8)) << sh``. This is
+computed for every group, from ``A(8, 8)`` and ``Ay(8)`` as they were before
+the factorization.
+
+The rate is ``R(c) = 4 + sum over k < 8 of se(c(k))``, where ``se(v)`` is the
+length of the signed Exp-Golomb code of ``v``: with ``e = 2v - 1`` for
+``v > 0`` and ``e = -2v`` otherwise, ``se(v) = 2 floor(log2(e + 1)) + 1``. The
+identity filter has ``R = 12``. With ``lambda`` from the frame's
+configuration (Q12.4), the group's cost is
+``J = sat64(D + ((lambda * R(c)) << 8))`` and its identity cost
+``J_id = sat64(D_id + ((lambda * 12) << 8))``, where ``sat64`` limits to a
+signed 64-bit number. A pivot failure gives ``J = J_id``.
+
+Merge search
+------------
+
+The decision pass solves every interval ``[i, j]`` of indices, ``0 <= i <=
+j <= 15``, 136 groups, and stores ``J`` at address ``16 i + j`` of the cost
+table. With ``B(0) = 0``, it then forms ``B(j + 1)`` as the least of
+``sat64(B(i) + J(i, j))`` over ``i`` = 0 to ``j``, taking the smallest ``i``
+on a tie, and traces the chosen starts back from ``B(16)``. Groups are
+numbered 0 to ``G - 1`` in index order. The chosen groups are solved again
+for their coefficients. Cb and Cr are solved as groups of one record each;
+a component is on when it is enabled and its ``J`` is below its ``J_id``.
+
+CTU decision
+------------
+
+For each CTU the pass reads its 54 luma block sums back on ``sti_`` and takes
+the coefficients ``c`` of its region's group. With the CTU's own sums ``E``
+and ``y``, not normalized, it forms
+``Q = c^T E c - 128 c^T y - (4096 E(8, 8) - 8192 y(8))``, exactly, where
+``c^T E c`` counts each off-diagonal term twice. The CTU's flag is 1 when
+``luma_en`` is set and ``Q < 0``. A group with the identity filter gives
+``Q = 0`` and so flag 0.
