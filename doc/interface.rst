@@ -151,7 +151,8 @@ raster order, two horizontally adjacent samples a beat. Here ``w`` and ``h``
 are the block's width and height without the border: 64 for a full luma
 block, 32 for a full chroma block, and less at the right and bottom edges of
 the picture. The loop-filter stage fills the border outside the picture by
-its own padding rule. Both ``w`` and ``h`` must be multiples of 8 for luma and
+its own padding rule. The project's test cases assume that it repeats the
+nearest picture sample, in each direction. Both ``w`` and ``h`` must be multiples of 8 for luma and
 of 4 for chroma.
 
 Each beat also carries the two original samples whose windows it completes.
@@ -234,7 +235,8 @@ term order. Beat ``w`` (0 to 17) holds terms ``3w``, ``3w + 1`` and
 The statistics DMA stores the stream and, when ``sti_tready`` rises for the
 decision pass of that frame, returns the same beats on ``sti_`` in the same
 order. ``alf_est`` counts 18 beats a CTU and takes ``sti_tlast`` only as a
-check: a ``sti_tlast`` that is missing on beat 17, or present on another
+check, and reads every CTU of the frame, also while ``luma_en`` is 0. A
+``sti_tlast`` that is missing on beat 17, or present on another
 beat, sets the ``sti_error`` status bit, and the pass goes on by the count.
 
 Filter stream
@@ -292,6 +294,14 @@ Header beat:
      - ``pivot_fail``: a sent filter is the identity after a pivot failure
    * - 63:35
      - 0
+
+The three status bits cover every filter that has a coefficient beat, that
+is the ``G`` luma groups and the Cb and Cr filters, whether or not ``cb_on``
+and ``cr_on`` are set. The Cb and Cr beats carry the solved filter in either
+case, and the identity filter after a pivot failure. While ``luma_en`` is 0
+the merge search still runs, and ``G``, the region map and the group
+coefficients are sent as usual. Every pass therefore makes ``136 + 2 + G``
+solves.
 
 Region map beat: bits ``4r + 3 : 4r`` hold the group number (0 to ``G - 1``)
 of luma region ``r`` in raster order, ``r`` = 0 to 15.
@@ -355,7 +365,8 @@ two cycles after the previous ``reg_ack``.
      - ``STATUS``
      - RO
      - 0
-     - Last decided frame: [7:0] frames decided, modulo 256; [8] ``clip_outer``;
+     - Last decided frame: [7:0] frames decided, modulo 256, so that it reads ``(N + 1) mod 256`` once frame
+       ``N``'s parameters are sent; [8] ``clip_outer``;
        [9] ``clip_center``; [10] ``pivot_fail``; [11] ``sti_error``;
        [12] ``luma_on``; [13] ``cb_on``; [14] ``cr_on``; [19:15] ``G``
    * - 0x18
@@ -468,13 +479,14 @@ cycles of the frame's last sample beat, provided that:
   at an average of at least one beat every four cycles from the time that
   ``sti_tready`` first rises for it;
 * the picture is at most 4096 x 2176 samples (64 x 34 CTUs);
-* each frame takes at least 140,000 cycles at the input, which every
-  picture of 12 CTUs or more meets at the array's rate.
+* every frame takes at least 74,000 cycles at the input, as a frame of 6 full
+  CTUs does.
 
-The decision pass of a frame takes at most 269,200 cycles at 64 x 34 CTUs. A
-frame's pass can wait for the previous frame's pass, so the bound needs
-twice that minus 400,000 cycles between frame ends. A shorter frame is
-processed correctly, and back-to-back short frames are held off by
-``smp_ready`` until a bank is free, but the bound then does not hold. The
-array takes one window every two cycles, and ``smp_ready`` can drop at any
-beat.
+A decision pass takes at most ``P = 232,200 + 72 n`` cycles for ``n`` CTUs,
+with every solve at its 1,500-cycle limit and the DMA at its slowest. A
+frame's pass waits for the previous frame's pass, and the frame after next is
+held off by ``smp_ready``, so the latency is at most ``P`` when a frame takes
+at least ``P`` cycles at the input and at most ``2P - T`` when it takes ``T <
+P``. A frame takes ``T = 12,288 n`` cycles at the array's rate of one window
+every two cycles for ``n`` full CTUs, which gives the bound of 6 CTUs. Shorter frames are
+processed correctly, but their latency can exceed 400,000 cycles.

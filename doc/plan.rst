@@ -195,12 +195,15 @@ and is left out. For a group with coefficients ``c`` that scale gives
 ``c^T E c - 128 c^T y``, and the normalized terms are shifted back by ``sh``.
 
 For a solved group (no pivot failure) the quadratic term is formed from the
-factors. For ``k`` = 0 to 8 with ``l(k, k) = 2^31``:
+factors. The fraction bits of ``f`` and ``g`` keep the rounding error of ``q``
+far below the gain of a filter, because ``d(0)`` carries the whole DC energy
+of the group. ``g`` limits ``|f|`` to about 46,000, which only a group that is
+close to singular reaches. For ``k`` = 0 to 8 with ``l(k, k) = 2^31``:
 
-1. ``f(k) = sat48((c(k) << 16) + sum over i > k of rnd(l(i, k) * c(i), 15))``,
-   with 16 fraction bits;
-2. ``g(k) = sat48(rnd(f(k) * f(k), 32))``, an integer;
-3. ``q = sum over k of rnd(d(k) * g(k), 15)``, exact;
+1. ``f(k) = sat48((c(k) << 24) + sum over i > k of rnd(l(i, k) * c(i), 7))``,
+   with 24 fraction bits;
+2. ``g(k) = sat48(rnd(f(k) * f(k), 32))``, with 16 fraction bits;
+3. ``q = sum over k of rnd(d(k) * g(k), 31)``, exact;
 4. ``p = c(0) Ay(0) + ... + c(8) Ay(8)``, exact;
 5. ``D = (q - 128 p) << sh``.
 
@@ -239,3 +242,163 @@ and ``y``, not normalized, it forms
 ``c^T E c`` counts each off-diagonal term twice. The CTU's flag is 1 when
 ``luma_en`` is set and ``Q < 0``. A group with the identity filter gives
 ``Q = 0`` and so flag 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``alf_window``
+     - Input framing, line buffer, original-sample queue, 7x7 window, tap
+       sums and the tap-sum queue toward the array
+   * - ``alf_corr_array``, ``alf_corr_lane``
+     - ``LANES`` multiply-accumulate lanes, one 42-bit accumulator for each
+       owned term, lane clock gates and the capture chain
+   * - ``alf_flush``
+     - Capture read-out, region record read-modify-write, per-CTU stream on
+       ``sto_``
+   * - ``alf_merge``
+     - Decision-pass control, group sums, cost table, dynamic programming
+   * - ``alf_solver``
+     - Normalization, LDL^T, substitution, rounding, clipping and cost
+   * - ``alf_ctu_pass``
+     - Per-CTU sums from ``sti_`` and the on/off flags
+   * - ``alf_out``
+     - Frame header, region map, coefficients and flags on ``flt_``
+   * - ``alf_regs``
+     - Register port, staged and frozen configuration, both crossings
+   * - ``alf_ctu_region``
+     - CTU-to-region walk, shared by the flush and the CTU pass
+
+``LANES`` is 27. Lane ``l`` computes term ``p * LANES + l`` in phase ``p``,
+so a window takes two cycles and the array takes 550 Msamples/s at 1.1 GHz,
+against the 311 Msamples/s of 4K25 4:2:0. The RTL also builds at 18 lanes.
+
+Pipeline and throughput
+-----------------------
+
+The core pipeline is line-buffer read, window column shift, tap sums,
+operand select, multiply, product register and accumulate, each stage
+registered. The accumulate stage is a single-cycle loop of the 42-bit add,
+the clear multiplexer and the hold. The hold is done by one clock gate for
+each lane, so the stall drives 27 gate enables and not 2,268 flip-flop
+enables. The clear is replicated, one register for each lane. The nine tap
+sums are registered once and copied into three registers, one for each group
+of nine lanes.
+
+At the end of a block the sums are captured into an 18-word shift chain,
+which runs through the lane groups toward the flush, and the accumulators
+are cleared in the same cycle. If the chain still holds an unsent block at
+the next end of block, the lane gates close and the input stalls until it is
+free. During a core reset the lane gates are forced open and the clear is
+forced.
+
+The input runs ahead of the array. The line buffer is a circular buffer of
+768 reconstructed samples in raster order of the block, so the next block's
+first rows are written while the array finishes the current one, and the
+originals of the completed windows wait in a 128-entry queue. The window
+former can form 0.86 windows a cycle, against the array's 0.5, and an
+8-window queue covers the reloads at each row start.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 20 28
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - Line buffer
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - ``alf_sram_tp_128x64``
+   * - Region records
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - ``alf_sram_sp_256x128``
+   * - Group cost table
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - ``alf_sram_sp_256x64``
+   * - Solver working memory
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - ``alf_sram_tp_64x64``
+
+Every wrapper registers the macro's read data, because the clock-to-output
+of the views is 218 ps. Read data is therefore valid two cycles after the
+access. A region record is 18 words of three 42-bit terms. Words 0 to 8 are
+in the first SRAM of the bank and words 9 to 17 in the second, at address
+``9r + (w mod 9)``, so a bank uses 162 of 256 words in each. Bank ``b`` holds
+the frames of parity ``b``. The SRAM views have one corner only, so their
+timing figures are estimates and carry a 10% derate.
+
+Frame timeline
+--------------
+
+Frame ``N`` is accumulated into bank ``N mod 2``. After its last sample, the
+decision pass runs while frame ``N + 1`` streams into the other bank. Each
+bank keeps its own copy of the configuration, taken when its frame's first
+beat is accepted. After frame ``N + 1``'s last beat, ``smp_ready`` stays low
+until frame ``N``'s pass has sent its last beat, so frame ``N + 2`` never
+takes a bank or a configuration that is still in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles, worst case at 64 x 34 CTUs
+   * - Pipeline drain and last flush
+     - 100
+   * - 136 intervals, each group sum, solve and cost (1,500 at most)
+     - 204,000
+   * - Cb and Cr solves
+     - 3,000
+   * - Dynamic programming over the cost table
+     - 1,000
+   * - Second solve of the chosen groups (16 at most)
+     - 24,000
+   * - Header, region map and coefficients on ``flt_``
+     - 100
+   * - CTU pass, 2,176 CTUs of 18 beats at one beat every 4 cycles
+     - 156,700
+   * - Total
+     - 389,000
+
+The CTU pass runs at the rate of the statistics DMA, which the interface
+description requires to be one beat every four cycles on average. The
+total stays below the 400,000 cycles that the pipe's CTU hold buffer allows.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks every unit but the register file, which is on ``cfg_clk``. The
+configuration crosses into ``clk`` as a frozen snapshot by a four-phase
+request and acknowledge, and the status crosses back the same way. Each
+reset is synchronized in its own domain by two flip-flops and resets the
+domain's flip-flops synchronously, because the ASAP7 scan flip-flops have no
+asynchronous reset. In test mode the synchronizers are bypassed.
+
+Test
+----
+
+The design has full scan with 16 chains. Chain 15 holds the ``cfg_clk``
+flip-flops and chains 0 to 14 the ``clk`` flip-flops, so no chain changes
+clock and no lockup latch is needed. Flip-flops are swapped to ``SDFH`` cells
+and stitched by location by project scripts. The clock gates are ``ICG``
+cells behind ``alf_clock_gate``, with the test enable on ``scan_en``. In the
+``shift`` mode, ``scan_en`` and ``test_mode`` are 1 by case analysis, and every
+clock runs at 10 ns.
