@@ -66,7 +66,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=workload +complete=0",
+      "+test=solve +case=regions",
+      "+test=stall +seed=3",
+      "+test=config +case=reconfig +seed=4",
+      "+test=content +case=extremes +seed=5",
+      "+test=registers +seed=6",
+      "+test=commit_race +seed=7 +race_first=8 +race_last=13",
+      "+test=reset_core +seed=8",
+      "+test=reset_cfg +seed=9",
+      "+test=reset_commit +seed=10",
+      "+test=reset_status +seed=11",
+      "+test=back_to_back +case=short +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

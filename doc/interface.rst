@@ -234,7 +234,10 @@ term order. Beat ``w`` (0 to 17) holds terms ``3w``, ``3w + 1`` and
 
 The statistics DMA stores the stream and, when ``sti_tready`` rises for the
 decision pass of that frame, returns the same beats on ``sti_`` in the same
-order. ``alf_est`` counts 18 beats a CTU and takes ``sti_tlast`` only as a
+order. While a decision pass runs, ``alf_est`` raises ``sti_tready`` at most
+one cycle in three and reads a beat in the two cycles before it transfers, so
+the DMA must hold ``sti_tdata`` stable while ``sti_tvalid`` is high, as
+AXI4-Stream requires. ``alf_est`` counts 18 beats a CTU and takes ``sti_tlast`` only as a
 check, and reads every CTU of the frame, also while ``luma_en`` is 0. A
 ``sti_tlast`` that is missing on beat 17, or present on another
 beat, sets the ``sti_error`` status bit, and the pass goes on by the count.
@@ -339,8 +342,8 @@ two cycles after the previous ``reg_ack``.
    * - 0x00
      - ``ID``
      - RO
-     - 0xA1F0_011B
-     - [7:0] lane count (27), [15:8] version (1), [31:16] 0xA1F0
+     - 0xA1F0_0112
+     - [7:0] lane count (18), [15:8] version (1), [31:16] 0xA1F0
    * - 0x04
      - ``CTRL``
      - RW
@@ -479,7 +482,7 @@ cycles of the frame's last sample beat, provided that:
   at an average of at least one beat every four cycles from the time that
   ``sti_tready`` first rises for it;
 * the picture is at most 4096 x 2176 samples (64 x 34 CTUs);
-* every frame takes at least 74,000 cycles at the input, as a frame of 6 full
+* every frame takes at least 74,000 cycles at the input, as a frame of 4 full
   CTUs does.
 
 A decision pass takes at most ``P = 232,200 + 72 n`` cycles for ``n`` CTUs,
@@ -487,6 +490,6 @@ with every solve at its 1,500-cycle limit and the DMA at its slowest. A
 frame's pass waits for the previous frame's pass, and the frame after next is
 held off by ``smp_ready``, so the latency is at most ``P`` when a frame takes
 at least ``P`` cycles at the input and at most ``2P - T`` when it takes ``T <
-P``. A frame takes ``T = 12,288 n`` cycles at the array's rate of one window
-every two cycles for ``n`` full CTUs, which gives the bound of 6 CTUs. Shorter frames are
+P``. A frame takes ``T = 18,432 n`` cycles at the array's rate of one window
+every three cycles for ``n`` full CTUs, which gives the bound of 4 CTUs. Shorter frames are
 processed correctly, but their latency can exceed 400,000 cycles.

@@ -274,9 +274,13 @@ Units
    * - ``alf_ctu_region``
      - CTU-to-region walk, shared by the flush and the CTU pass
 
-``LANES`` is 27. Lane ``l`` computes term ``p * LANES + l`` in phase ``p``,
-so a window takes two cycles and the array takes 550 Msamples/s at 1.1 GHz,
-against the 311 Msamples/s of 4K25 4:2:0. The RTL also builds at 18 lanes.
+``LANES`` is 18. Lane ``l`` computes term ``p * LANES + l`` in phase ``p``,
+so a window takes three cycles and the array takes 367 Msamples/s at
+1.1 GHz, against the 311 Msamples/s of 4K25 4:2:0. The plan started from 27
+lanes (550 Msamples/s). The first synthesis at 27 lanes gave 137,000 cells
+against the estimate of 50,000, and 18 lanes is the lane count of the
+accepted range (18 to 36) that comes nearest the estimate. The RTL also
+builds at 27 lanes, and both counts pass the front end's unit tests.
 
 Pipeline and throughput
 -----------------------
@@ -285,10 +289,12 @@ The core pipeline is line-buffer read, window column shift, tap sums,
 operand select, multiply, product register and accumulate, each stage
 registered. The accumulate stage is a single-cycle loop of the 42-bit add,
 the clear multiplexer and the hold. The hold is done by one clock gate for
-each lane, so the stall drives 27 gate enables and not 2,268 flip-flop
+each lane, so the stall drives 18 gate enables and not 2,268 flip-flop
 enables. The clear is replicated, one register for each lane. The nine tap
-sums are registered once and copied into three registers, one for each group
-of nine lanes.
+sums are registered once and copied into one register for each group of at
+most nine lanes (two groups at 18 lanes), so no tap sum drives more than nine
+lanes. Each lane keeps its three sums in a ring that turns once a product, so
+one adder and one clock gate serve the lane.
 
 At the end of a block the sums are captured into an 18-word shift chain,
 which runs through the lane groups toward the flush, and the accumulators
@@ -402,3 +408,7 @@ and stitched by location by project scripts. The clock gates are ``ICG``
 cells behind ``alf_clock_gate``, with the test enable on ``scan_en``. In the
 ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 by case analysis, and every
 clock runs at 10 ns.
+
+The CTU pass forms ``Q`` one term a cycle on one 34 x 16 product path, so a
+CTU takes 54 cycles, one beat every three cycles. That is faster than the one
+beat every four cycles that the statistics DMA must sustain.

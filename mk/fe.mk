@@ -7,7 +7,7 @@ FE_RTL   := rtl/alf_clock_gate.sv rtl/alf_sram_tp_128x64.sv rtl/alf_row_stream.s
 FE_MODEL := tb/models/fakeregfile_128x64.v tb/unit/fe_icg_model.sv
 FE_TESTS := blocks throughput stall reset bank
 FE_LANES := 27 18
-FE_VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module fe_front_tb
+FE_VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module fe_front_tb
 
 .PHONY: unit-fe synth-fe
 .PRECIOUS: $(FE_BUILD)/synth/%.v
@@ -37,7 +37,7 @@ FE_UNITS   := alf_corr_lane alf_corr_array alf_window
 
 FE_SRC_alf_corr_lane  := rtl/alf_corr_lane.sv rtl/alf_clock_gate.sv
 FE_SRC_alf_corr_array := rtl/alf_corr_array.sv rtl/alf_corr_lane.sv rtl/alf_clock_gate.sv
-FE_SRC_alf_window     := rtl/alf_window.sv rtl/alf_row_stream.sv rtl/alf_original_queue.sv rtl/alf_tap_queue.sv rtl/alf_sram_tp_128x64.sv
+FE_SRC_alf_window     := rtl/alf_clock_gate.sv rtl/alf_window.sv rtl/alf_row_stream.sv rtl/alf_original_queue.sv rtl/alf_tap_queue.sv rtl/alf_sram_tp_128x64.sv
 
 $(FE_LIB)/stamp:
 	@mkdir -p $(FE_LIB)

@@ -24,17 +24,21 @@ module alf_ctu_pass (
   output logic         pass_sti_error
 );
 
-  localparam int LANE_COUNT = 3;
-  localparam int SUM_BITS   = 34;
-  localparam int PRODUCT_BITS = 51;
-  localparam int Q_BITS     = 57;
+  localparam int SUM_BITS     = 34;
+  localparam int Q_BITS       = 57;
 
-  // Row and column of the term of each lane and beat, four bits a beat
-  // and 72 bits a lane from lane 0 in the low bits, and the diagonal terms
-  // of E one bit a beat and 18 bits a lane
-  localparam logic [215:0] LANE_ROW      = 216'h852865543322211000_741765443322111000_630765443322111000;
-  localparam logic [215:0] LANE_COLUMN   = 216'h000888568585263852_000877857474852741_000766746363741630;
-  localparam logic [53:0]  LANE_DIAGONAL = {18'h04820, 18'h00000, 18'h06509};
+  // Row i and column j of term t, four bits a term from term 0 in the low
+  // bits. The cross terms y(i) carry their tap as the row.
+  localparam logic [215:0] TERM_ROW    = 216'h876543210877666555544444333333222222211111111000000000;
+  localparam logic [215:0] TERM_COLUMN = 216'h000000000887876876587654876543876543287654321876543210;
+
+  // Add three words into a sum and a carry word. Every Q fits Q_BITS, so
+  // working modulo 2 ^ Q_BITS is exact.
+  function automatic logic [2 * Q_BITS - 1:0] compress(input logic [Q_BITS-1:0] first, input logic [Q_BITS-1:0] second, input logic [Q_BITS-1:0] third);
+    logic [Q_BITS-1:0] carry;
+    carry    = (first & second) | (first & third) | (second & third);
+    compress = {carry[Q_BITS-2:0], 1'b0, first ^ second ^ third};
+  endfunction
 
   // Walk state
   logic [3:0]  region;
@@ -43,64 +47,69 @@ module alf_ctu_pass (
 
   logic        active;
   logic        group_hold;
-  logic [4:0]  beat;
+  logic [1:0]  lane;
+  logic [5:0]  term;
+  logic        issue;
   logic        accept;
   logic        beat_end;
   logic        active_next;
   logic        group_hold_next;
+  logic [1:0]  lane_next;
   logic        flag_taken;
 
-  // Coefficients of the current CTU
+  // Taps of the current CTU
   logic signed [7:0] coef_value [9];
   logic signed [7:0] center_minus;
   logic signed [8:0] center_plus;
+  logic [3:0]        term_row;
+  logic [3:0]        term_column;
 
-  // Accept stage
-  logic                       s0_valid;
-  logic                       s0_first;
-  logic                       s0_end;
-  logic                       s0_frame_end;
-  logic [SUM_BITS-1:0]        s0_sum [LANE_COUNT];
-  logic signed [7:0]          s0_factor_a [LANE_COUNT];
-  logic signed [8:0]          s0_factor_b [LANE_COUNT];
+  // Issue stage
+  logic                issue_valid;
+  logic                issue_first;
+  logic                issue_end;
+  logic                issue_frame_end;
+  logic [SUM_BITS-1:0] issue_sum;
+  logic signed [7:0]   issue_factor_a;
+  logic signed [8:0]   issue_factor_b;
 
   // Weight stage
-  logic                       s1_valid;
-  logic                       s1_first;
-  logic                       s1_end;
-  logic                       s1_frame_end;
-  logic [SUM_BITS-1:0]        s1_sum [LANE_COUNT];
-  logic signed [15:0]         s1_weight [LANE_COUNT];
+  logic                weight_valid;
+  logic                weight_first;
+  logic                weight_end;
+  logic                weight_frame_end;
+  logic [SUM_BITS-1:0] weight_sum;
+  logic signed [15:0]  weight;
 
-  // Partial product stage
-  logic                       s2_valid;
-  logic                       s2_first;
-  logic                       s2_end;
-  logic                       s2_frame_end;
-  logic [24:0]                s2_low_low [LANE_COUNT];
-  logic [24:0]                s2_high_low [LANE_COUNT];
-  logic signed [25:0]         s2_low_high [LANE_COUNT];
-  logic signed [25:0]         s2_high_high [LANE_COUNT];
+  // Booth digits of the weight and the partial products
+  logic [16:0]       weight_extended;
+  logic [7:0]        digit_one;
+  logic [7:0]        digit_two;
+  logic [7:0]        digit_negative;
+  logic [SUM_BITS:0] magnitude [8];
+  logic [Q_BITS-1:0] partial [9];
+  logic [Q_BITS-1:0] sum_one [3];
+  logic [Q_BITS-1:0] carry_one [3];
+  logic [Q_BITS-1:0] sum_two [2];
+  logic [Q_BITS-1:0] carry_two [2];
+  logic [Q_BITS-1:0] sum_three;
+  logic [Q_BITS-1:0] carry_three;
 
   // Product stage
-  logic                       s3_valid;
-  logic                       s3_first;
-  logic                       s3_end;
-  logic                       s3_frame_end;
-  logic signed [PRODUCT_BITS-1:0] s3_product [LANE_COUNT];
-
-  // Lane sum stage
-  logic                       s4_valid;
-  logic                       s4_first;
-  logic                       s4_end;
-  logic                       s4_frame_end;
-  logic signed [PRODUCT_BITS+1:0] s4_sum;
+  logic              product_valid;
+  logic              product_first;
+  logic              product_end;
+  logic              product_frame_end;
+  logic [Q_BITS-1:0] product_sum;
+  logic [Q_BITS-1:0] product_carry;
 
   // Accumulate stage
-  logic signed [Q_BITS-1:0]   q_sum;
-  logic signed [Q_BITS-1:0]   q_base;
-  logic                       q_done;
-  logic                       q_frame_end;
+  logic signed [Q_BITS-1:0] q_sum;
+  logic [Q_BITS-1:0]        q_base;
+  logic [Q_BITS-1:0]        q_partial_sum;
+  logic [Q_BITS-1:0]        q_partial_carry;
+  logic                     q_done;
+  logic                     q_frame_end;
 
   // Flag beat
   logic [5:0]  flag_bit;
@@ -117,31 +126,30 @@ module alf_ctu_pass (
     .ctu_index (ctu_index)
   );
 
-  // Look up the group of the CTU and its coefficients
+  // Look up the group of the CTU. The walk advances with the transfer of
+  // beat 17, in the cycle that issues term 53, so the taps on group_coef
+  // already belong to the next CTU when its term 0 is issued.
   assign coef_group = pass_map[4 * region +: 4];
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      coef_value[k] = 8'(signed'(group_coef[7 * k +: 7]));
-    end
-    coef_value[8] = signed'(group_coef[63:56]);
-  end
-
-  // Offset the centre tap by 64 without an adder
-  assign center_minus = {~group_coef[62], ~group_coef[62], group_coef[61:56]};
-  assign center_plus  = {1'b0, group_coef[62], ~group_coef[62], group_coef[61:56]};
-
-  // Take one beat a cycle while the flag beat has room
+  // Read the three terms of a beat in place and take the beat with the
+  // last one, so that no beat buffer is needed. The source holds its data
+  // until the transfer, as the stream rules require.
+  assign issue    = sti_tvalid && active && !group_hold;
   assign accept   = sti_tvalid && sti_tready;
-  assign beat_end = (beat == 5'd17);
+  assign beat_end = (term == 6'd53);
 
   always_comb begin
     active_next     = active;
     group_hold_next = group_hold;
+    lane_next       = lane;
     if (pass_start) begin
       active_next     = 1'b1;
       group_hold_next = 1'b0;
+      lane_next       = 2'd0;
     end else begin
+      if (issue) begin
+        lane_next = (lane == 2'd2) ? 2'd0 : lane + 2'd1;
+      end
       if (accept && beat_end && ctu_last) begin
         active_next = 1'b0;
       end
@@ -159,15 +167,17 @@ module alf_ctu_pass (
       active     <= 1'b0;
       group_hold <= 1'b0;
       sti_tready <= 1'b0;
-      beat       <= 5'd0;
+      lane       <= 2'd0;
+      term       <= 6'd0;
     end else begin
       active     <= active_next;
       group_hold <= group_hold_next;
-      sti_tready <= active_next && !group_hold_next;
+      sti_tready <= active_next && !group_hold_next && (lane_next == 2'd2);
+      lane       <= lane_next;
       if (pass_start) begin
-        beat <= 5'd0;
-      end else if (accept) begin
-        beat <= beat_end ? 5'd0 : beat + 5'd1;
+        term <= 6'd0;
+      end else if (issue) begin
+        term <= beat_end ? 6'd0 : term + 6'd1;
       end
     end
   end
@@ -183,135 +193,139 @@ module alf_ctu_pass (
     end
   end
 
-  // Register the sums and pick the factors of their weights
+  // Decode the taps
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      coef_value[k] = 8'(signed'(group_coef[7 * k +: 7]));
+    end
+    coef_value[8] = signed'(group_coef[63:56]);
+  end
+
+  // Offset the centre tap by 64 without an adder
+  assign center_minus = {~group_coef[62], ~group_coef[62], group_coef[61:56]};
+  assign center_plus  = {1'b0, group_coef[62], ~group_coef[62], group_coef[61:56]};
+
+  // Look up the tap pair of the term
+  assign term_row    = TERM_ROW[4 * term +: 4];
+  assign term_column = TERM_COLUMN[4 * term +: 4];
+
+  // Register the term and the factors of its weight
   always_ff @(posedge clk) begin
     if (rst) begin
-      s0_valid <= 1'b0;
+      issue_valid <= 1'b0;
     end else begin
-      s0_valid <= accept;
+      issue_valid <= issue;
     end
   end
 
   // Leave the data stages free-running, since only the valid bits hold state
   always_ff @(posedge clk) begin
-    s0_first     <= (beat == 5'd0);
-    s0_end       <= beat_end;
-    s0_frame_end <= beat_end && ctu_last;
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      s0_sum[lane]      <= sti_tdata[42 * lane +: SUM_BITS];
-      s0_factor_a[lane] <= coef_value[LANE_ROW[72 * lane + 4 * beat +: 4]];
-      if (beat >= 5'd15) begin
-        s0_factor_b[lane] <= -9'sd128;
-      end else if (LANE_DIAGONAL[18 * lane + int'(beat)]) begin
-        s0_factor_b[lane] <= 9'(coef_value[LANE_COLUMN[72 * lane + 4 * beat +: 4]]);
-      end else begin
-        s0_factor_b[lane] <= 9'(coef_value[LANE_COLUMN[72 * lane + 4 * beat +: 4]]) <<< 1;
-      end
+    issue_first     <= (term == 6'd0);
+    issue_end       <= beat_end;
+    issue_frame_end <= beat_end && ctu_last;
+    issue_sum       <= sti_tdata[42 * lane +: SUM_BITS];
+    issue_factor_a  <= coef_value[term_row];
+    if (term >= 6'd45) begin
+      issue_factor_b <= -9'sd128;
+    end else if (term_row == term_column) begin
+      issue_factor_b <= 9'(coef_value[term_column]);
+    end else begin
+      issue_factor_b <= 9'(coef_value[term_column]) <<< 1;
     end
 
     // Fold the unfiltered distortion into the weights of E(8, 8) and y(8),
     // as c8 * c8 - 4096 = (c8 - 64) * (c8 + 64) and 8192 - 128 * c8 =
     // (c8 - 64) * -128, so that no offset is added after the multiply
-    if (beat == 5'd14) begin
-      s0_factor_a[2] <= center_minus;
-      s0_factor_b[2] <= center_plus;
+    if (term == 6'd44) begin
+      issue_factor_a <= center_minus;
+      issue_factor_b <= center_plus;
     end
-    if (beat == 5'd17) begin
-      s0_factor_a[2] <= center_minus;
+    if (term == 6'd53) begin
+      issue_factor_a <= center_minus;
     end
   end
 
-  // Form the weight of each term
+  // Form the weight of the term, which lies within -16,256 to 16,002
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
+      weight_valid <= 1'b0;
     end else begin
-      s1_valid <= s0_valid;
+      weight_valid <= issue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_first     <= s0_first;
-    s1_end       <= s0_end;
-    s1_frame_end <= s0_frame_end;
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      s1_sum[lane]    <= s0_sum[lane];
-      s1_weight[lane] <= 16'(s0_factor_a[lane]) * 16'(s0_factor_b[lane]);
+    weight_first     <= issue_first;
+    weight_end       <= issue_end;
+    weight_frame_end <= issue_frame_end;
+    weight_sum       <= issue_sum;
+    weight           <= 16'(issue_factor_a) * 16'(issue_factor_b);
+  end
+
+  // Recode the weight into radix-4 Booth digits
+  assign weight_extended = {weight, 1'b0};
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      digit_one[k]      = weight_extended[2 * k + 1] ^ weight_extended[2 * k];
+      digit_two[k]      = (weight_extended[2 * k + 2] && !weight_extended[2 * k + 1] && !weight_extended[2 * k]) || (!weight_extended[2 * k + 2] && weight_extended[2 * k + 1] && weight_extended[2 * k]);
+      digit_negative[k] = weight_extended[2 * k + 2];
     end
   end
 
-  // Multiply each half of a sum by each byte of its weight, so that no
-  // carry runs across more than 26 bits in this stage
+  // Form each partial product as the inverted magnitude when negative,
+  // and add the missing ones of the negations as a ninth operand
+  always_comb begin
+    partial[8] = '0;
+    for (int k = 0; k < 8; k++) begin
+      magnitude[k]      = ({1'b0, weight_sum} & {(SUM_BITS + 1){digit_one[k]}}) | ({weight_sum, 1'b0} & {(SUM_BITS + 1){digit_two[k]}});
+      partial[k]        = (Q_BITS'(magnitude[k]) ^ {Q_BITS{digit_negative[k]}}) << (2 * k);
+      partial[8][2 * k] = digit_negative[k];
+    end
+  end
+
+  // Reduce the nine operands to two
+  for (genvar i = 0; i < 3; i++) begin : g_level_one
+    assign {carry_one[i], sum_one[i]} = compress(partial[3 * i], partial[3 * i + 1], partial[3 * i + 2]);
+  end
+
+  assign {carry_two[0], sum_two[0]} = compress(sum_one[0], carry_one[0], sum_one[1]);
+  assign {carry_two[1], sum_two[1]} = compress(carry_one[1], sum_one[2], carry_one[2]);
+  assign {carry_three, sum_three}   = compress(sum_two[0], carry_two[0], sum_two[1]);
+
+  // Register the product as a sum and a carry word
   always_ff @(posedge clk) begin
     if (rst) begin
-      s2_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      product_valid <= weight_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_first     <= s1_first;
-    s2_end       <= s1_end;
-    s2_frame_end <= s1_frame_end;
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      s2_low_low[lane]   <= s1_sum[lane][16:0] * s1_weight[lane][7:0];
-      s2_high_low[lane]  <= s1_sum[lane][33:17] * s1_weight[lane][7:0];
-      s2_low_high[lane]  <= signed'({1'b0, s1_sum[lane][16:0]}) * signed'(s1_weight[lane][15:8]);
-      s2_high_high[lane] <= signed'({1'b0, s1_sum[lane][33:17]}) * signed'(s1_weight[lane][15:8]);
-    end
-  end
-
-  // Join the four parts of each product
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s3_first     <= s2_first;
-    s3_end       <= s2_end;
-    s3_frame_end <= s2_frame_end;
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      s3_product[lane] <= (PRODUCT_BITS'(s2_high_high[lane]) <<< 25) + (PRODUCT_BITS'(s2_low_high[lane]) <<< 8) + (PRODUCT_BITS'(s2_high_low[lane]) << 17) + PRODUCT_BITS'(s2_low_low[lane]);
-    end
-  end
-
-  // Add the three lanes
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s4_first     <= s3_first;
-    s4_end       <= s3_end;
-    s4_frame_end <= s3_frame_end;
-    s4_sum       <= (PRODUCT_BITS+2)'(s3_product[0]) + (PRODUCT_BITS+2)'(s3_product[1]) + (PRODUCT_BITS+2)'(s3_product[2]);
+    product_first     <= weight_first;
+    product_end       <= weight_end;
+    product_frame_end <= weight_frame_end;
+    {product_carry, product_sum} <= compress(sum_three, carry_three, carry_two[1]);
   end
 
   // Accumulate Q over the CTU
-  assign q_base = s4_first ? '0 : q_sum;
+  assign q_base = product_first ? '0 : q_sum;
+  assign {q_partial_carry, q_partial_sum} = compress(q_base, product_sum, product_carry);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       q_done      <= 1'b0;
       q_frame_end <= 1'b0;
     end else begin
-      q_done      <= s4_valid && s4_end;
-      q_frame_end <= s4_valid && s4_frame_end;
+      q_done      <= product_valid && product_end;
+      q_frame_end <= product_valid && product_frame_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      q_sum <= q_base + Q_BITS'(s4_sum);
+    if (product_valid) begin
+      q_sum <= q_partial_sum + q_partial_carry;
     end
   end
 

@@ -1,7 +1,7 @@
 // ALF estimator top
 
 module alf_est #(
-  parameter int LANES = 27
+  parameter int LANES = 18
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -153,6 +153,7 @@ module alf_est #(
   alf_window u_window (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
     .smp_data        (smp_data),

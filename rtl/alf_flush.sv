@@ -377,6 +377,6 @@ module alf_flush (
 
   assign sto_tvalid = |(entry_valid & read_select) && !rst;
   assign sto_tdata  = {2'b00, ({126{read_select[0]}} & entry_data[0]) | ({126{read_select[1]}} & entry_data[1])};
-  assign sto_tlast  = |(entry_last & read_select);
+  assign sto_tlast  = |(entry_valid & entry_last & read_select);
 
 endmodule

@@ -3,6 +3,7 @@
 module alf_row_stream (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        reserve,
   input  logic        fill,
   input  logic [59:0] fill_word,
@@ -15,37 +16,63 @@ module alf_row_stream (
   output logic [9:0]  sample
 );
 
-  logic [59:0] words [3];
   logic [1:0]  write_index;
   logic [1:0]  read_index;
   logic [1:0]  held;
   logic [1:0]  reserved;
   logic [2:0]  offset;
-  logic [59:0] head;
+  logic [5:0]  field_select;
+  logic [9:0]  selected [3][6];
   logic        pop;
 
   // Drop the head word after its last sample, and at the end of a block
   assign pop       = consume & ((offset == 3'd5) | block_end);
   assign available = held != 2'd0;
   assign credit    = reserved != 2'd3;
-  assign head      = words[read_index];
 
-  // Select the sample at the offset
+  // Decode the offset, with the unused offsets reading the first sample
   always_comb begin
     case (offset)
-      3'd1:    sample = head[19:10];
-      3'd2:    sample = head[29:20];
-      3'd3:    sample = head[39:30];
-      3'd4:    sample = head[49:40];
-      3'd5:    sample = head[59:50];
-      default: sample = head[9:0];
+      3'd1:    field_select = 6'b000010;
+      3'd2:    field_select = 6'b000100;
+      3'd3:    field_select = 6'b001000;
+      3'd4:    field_select = 6'b010000;
+      3'd5:    field_select = 6'b100000;
+      default: field_select = 6'b000001;
     endcase
   end
 
-  // Store arriving words
-  always_ff @(posedge clk) begin
-    if (fill) begin
-      words[write_index] <= fill_word;
+  // Store arriving words, clocking only the word written
+  for (genvar w = 0; w < 3; w++) begin : g_word
+    logic        write;
+    logic        word_clk;
+    logic [59:0] word;
+
+    assign write = fill & (write_index == 2'(w));
+
+    alf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= fill_word;
+    end
+
+    for (genvar f = 0; f < 6; f++) begin : g_field
+      assign selected[w][f] = word[10*f +: 10] & {10{(read_index == 2'(w)) & field_select[f]}};
+    end
+  end
+
+  // Select the sample at the offset of the head word
+  always_comb begin
+    sample = '0;
+    for (int w = 0; w < 3; w++) begin
+      for (int f = 0; f < 6; f++) begin
+        sample = sample | selected[w][f];
+      end
     end
   end
 

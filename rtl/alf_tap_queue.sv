@@ -5,6 +5,7 @@ module alf_tap_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
@@ -13,19 +14,43 @@ module alf_tap_queue #(
   output logic [3:0]       count
 );
 
-  logic [WIDTH-1:0] entries [8];
+  logic [WIDTH-1:0] selected [8];
   logic [2:0]       write_index;
   logic [2:0]       read_index;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_entry;
+  // Clock each entry only when it is written
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic             write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    assign write = push & (write_index == 3'(i));
+
+    alf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_entry;
+    end
+
+    assign selected[i] = entry & {WIDTH{read_index == 3'(i)}};
+  end
+
+  // Read the head as an AND-OR of the decoded entries
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 8; i++) begin
+      head = head | selected[i];
     end
   end
 
   assign valid = count != 4'd0;
-  assign head  = entries[read_index];
 
+  // Step the pointers and count entries
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;

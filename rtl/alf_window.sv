@@ -3,6 +3,7 @@
 module alf_window (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         smp_valid,
   output logic         smp_ready,
   input  logic [47:0]  smp_data,
@@ -33,6 +34,7 @@ module alf_window (
   logic        next_ready;
 
   // Beat register
+  logic        beat_clk;
   logic        beat_valid;
   logic [45:0] beat;
   logic [9:0]  rec0;
@@ -46,7 +48,10 @@ module alf_window (
 
   // Line buffer writer
   logic [8:0]  write_word;
-  logic [39:0] pack;
+  logic        pack_low_clk;
+  logic        pack_high_clk;
+  logic [19:0] pack_low;
+  logic [19:0] pack_high;
   logic [1:0]  pack_count;
   logic [6:0]  write_row;
   logic [6:0]  write_column;
@@ -58,6 +63,7 @@ module alf_window (
   logic        word_full;
   logic [59:0] word_data;
   logic        original_push;
+  logic        write_clk;
   logic        lb_write;
   logic [6:0]  lb_write_address;
   logic [59:0] lb_write_data;
@@ -133,6 +139,9 @@ module alf_window (
   logic        start_block;
 
   // Column and window registers
+  logic        column_clk;
+  logic        original_clk;
+  logic        window_clk;
   logic        column_valid;
   logic        column_window;
   logic        column_last;
@@ -198,10 +207,15 @@ module alf_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat <= smp_data[45:0];
-    end
+  alf_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat <= smp_data[45:0];
   end
 
   assign rec0             = beat[9:0];
@@ -221,21 +235,34 @@ module alf_window (
 
   always_comb begin
     case (pack_count)
-      2'd1:    word_data = {20'd0, rec1, rec0, pack[19:0]};
-      2'd2:    word_data = {rec1, rec0, pack};
+      2'd1:    word_data = {20'd0, rec1, rec0, pack_low};
+      2'd2:    word_data = {rec1, rec0, pack_high, pack_low};
       default: word_data = {40'd0, rec1, rec0};
     endcase
   end
 
   assign end_position = (pack_count == 2'd2) ? {write_word + 9'd1, 2'd0} : {write_word, pack_count + 2'd1};
 
-  always_ff @(posedge clk) begin
-    if (beat_valid & (pack_count == 2'd0)) begin
-      pack[19:0] <= {rec1, rec0};
-    end
-    if (beat_valid & (pack_count == 2'd1)) begin
-      pack[39:20] <= {rec1, rec0};
-    end
+  alf_clock_gate u_pack_low_gate (
+    .clk         (clk),
+    .enable      (beat_valid & (pack_count == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (pack_low_clk)
+  );
+
+  alf_clock_gate u_pack_high_gate (
+    .clk         (clk),
+    .enable      (beat_valid & (pack_count == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (pack_high_clk)
+  );
+
+  always_ff @(posedge pack_low_clk) begin
+    pack_low <= {rec1, rec0};
+  end
+
+  always_ff @(posedge pack_high_clk) begin
+    pack_high <= {rec1, rec0};
   end
 
   always_ff @(posedge clk) begin
@@ -265,11 +292,16 @@ module alf_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid & word_full) begin
-      lb_write_address <= write_word[6:0];
-      lb_write_data    <= word_data;
-    end
+  alf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (beat_valid & word_full),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    lb_write_address <= write_word[6:0];
+    lb_write_data    <= word_data;
   end
 
   // Count words from the edge that writes them
@@ -285,6 +317,17 @@ module alf_window (
   for (genvar q = 0; q < 2; q++) begin : g_slot
     logic writing;
     logic freeing;
+    logic        open_clk;
+    logic        close_clk;
+    logic        width_clk;
+    logic        row_clk;
+    logic [1:0]  comp;
+    logic        frame_first;
+    logic        frame_last;
+    logic [10:0] last_position;
+    logic [6:0]  width;
+    logic [6:0]  rows;
+    logic [10:0] recent [6];
 
     assign writing       = beat_valid & (write_parity == q[0]);
     assign freeing       = consume & block_end & (consume_parity == q[0]);
@@ -304,30 +347,83 @@ module alf_window (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (writing & ~block_open) begin
-        slot_comp[q]        <= beat_comp;
-        slot_frame_first[q] <= beat_frame_first;
+    // Clock each descriptor field only when it is written
+    alf_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (writing & ~block_open),
+      .test_enable (scan_en),
+      .gated_clk   (open_clk)
+    );
+
+    alf_clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (writing & block_last),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk)
+    );
+
+    alf_clock_gate u_width_gate (
+      .clk         (clk),
+      .enable      (writing & row_last & (write_row == 7'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (width_clk)
+    );
+
+    alf_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (writing & row_start),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      comp        <= beat_comp;
+      frame_first <= beat_frame_first;
+    end
+
+    always_ff @(posedge close_clk) begin
+      frame_last    <= beat_frame_last;
+      last_position <= end_position;
+    end
+
+    always_ff @(posedge width_clk) begin
+      width <= write_column + 7'd2;
+    end
+
+    always_ff @(posedge row_clk) begin
+      rows      <= write_row + 7'd1;
+      recent[0] <= position;
+      for (int k = 1; k < 6; k++) begin
+        recent[k] <= recent[k-1];
       end
-      if (writing & block_last) begin
-        slot_frame_last[q] <= beat_frame_last;
-        slot_end[q]        <= end_position;
+    end
+
+    // Drive the descriptor arrays from registers local to the slot
+    // Elements of one array written under different gated clocks count as multiple drivers, and synthesis drops them.
+    assign slot_comp[q]        = comp;
+    assign slot_frame_first[q] = frame_first;
+    assign slot_frame_last[q]  = frame_last;
+    assign slot_end[q]         = last_position;
+    assign slot_width[q]       = width;
+    assign slot_rows[q]        = rows;
+    assign slot_recent[q]      = recent;
+
+    for (genvar s = 0; s < 7; s++) begin : g_start
+      logic        start_clk;
+      logic [10:0] start_position;
+
+      alf_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (writing & row_start & (write_row == 7'(s))),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
+        start_position <= position;
       end
-      if (writing & row_last & (write_row == 7'd0)) begin
-        slot_width[q] <= write_column + 7'd2;
-      end
-      if (writing & row_start) begin
-        slot_rows[q]      <= write_row + 7'd1;
-        slot_recent[q][0] <= position;
-        for (int k = 1; k < 6; k++) begin
-          slot_recent[q][k] <= slot_recent[q][k-1];
-        end
-      end
-      for (int s = 0; s < 7; s++) begin
-        if (writing & row_start & (write_row == 7'(s))) begin
-          slot_start[q][s] <= position;
-        end
-      end
+
+      assign slot_start[q][s] = start_position;
     end
   end
 
@@ -466,6 +562,7 @@ module alf_window (
     alf_row_stream u_stream (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .reserve        (stream_reserve[s]),
       .fill           (stream_fill[s]),
       .fill_word      (lb_read_data[59:0]),
@@ -523,23 +620,37 @@ module alf_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      for (int s = 0; s < 7; s++) begin
-        column_sample[s] <= stream_sample[s];
-      end
-      column_comp        <= slot_comp[consume_parity];
-      column_frame_first <= slot_frame_first[consume_parity];
-      column_frame_last  <= slot_frame_last[consume_parity];
+  alf_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (consume),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  alf_clock_gate u_original_gate (
+    .clk         (clk),
+    .enable      (consume & window_column),
+    .test_enable (scan_en),
+    .gated_clk   (original_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    for (int s = 0; s < 7; s++) begin
+      column_sample[s] <= stream_sample[s];
     end
-    if (consume & window_column) begin
-      column_original <= original_head;
-    end
+    column_comp        <= slot_comp[consume_parity];
+    column_frame_first <= slot_frame_first[consume_parity];
+    column_frame_last  <= slot_frame_last[consume_parity];
+  end
+
+  always_ff @(posedge original_clk) begin
+    column_original <= original_head;
   end
 
   alf_original_queue u_original_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (original_push),
     .push_pair (originals),
     .pop       (consume & window_column),
@@ -548,26 +659,31 @@ module alf_window (
   );
 
   // Shift the window by one column
-  always_ff @(posedge clk) begin
-    if (column_valid) begin
-      center_taps[1] <= column_sample[3];
-      upper_taps[1]  <= column_sample[2];
-      lower_taps[1]  <= column_sample[4];
-      far_taps[0][1] <= column_sample[0];
-      far_taps[1][1] <= column_sample[1];
-      far_taps[2][1] <= column_sample[5];
-      far_taps[3][1] <= column_sample[6];
-      for (int k = 2; k <= 6; k++) begin
-        center_taps[k] <= center_taps[k-1];
-      end
-      for (int k = 2; k <= 4; k++) begin
-        upper_taps[k] <= upper_taps[k-1];
-        lower_taps[k] <= lower_taps[k-1];
-      end
-      for (int r = 0; r < 4; r++) begin
-        for (int k = 2; k <= 3; k++) begin
-          far_taps[r][k] <= far_taps[r][k-1];
-        end
+  alf_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (column_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    center_taps[1] <= column_sample[3];
+    upper_taps[1]  <= column_sample[2];
+    lower_taps[1]  <= column_sample[4];
+    far_taps[0][1] <= column_sample[0];
+    far_taps[1][1] <= column_sample[1];
+    far_taps[2][1] <= column_sample[5];
+    far_taps[3][1] <= column_sample[6];
+    for (int k = 2; k <= 6; k++) begin
+      center_taps[k] <= center_taps[k-1];
+    end
+    for (int k = 2; k <= 4; k++) begin
+      upper_taps[k] <= upper_taps[k-1];
+      lower_taps[k] <= lower_taps[k-1];
+    end
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 2; k <= 3; k++) begin
+        far_taps[r][k] <= far_taps[r][k-1];
       end
     end
   end
@@ -595,6 +711,7 @@ module alf_window (
   ) u_tap_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (column_window),
     .push_entry (queue_entry),
     .pop        (win_valid & win_ready),

@@ -130,6 +130,10 @@ module be2_pass_out_tb;
   int          ready_percent = 100;
   int          valid_percent = 100;
   int          tlast_fault = -1;
+  longint      cycle_count = 0;
+  int          sti_beats = 0;
+  longint      sti_first_cycle = 0;
+  longint      sti_last_cycle = 0;
   logic [7:0]  frame_count = 8'd0;
   bit          status_seen = 1'b0;
   logic [19:0] status_expected;
@@ -305,6 +309,7 @@ module be2_pass_out_tb;
     end
     status_expected = {5'(groups), dec_cr_on, dec_cb_on, luma_on, tlast_fault >= 0, dec_pivot_fail, dec_clip_center, dec_clip_outer, frame_count + 8'd1};
     status_seen = 1'b0;
+    sti_beats = 0;
 
     dec_start = 1'b1;
     tick();
@@ -332,6 +337,15 @@ module be2_pass_out_tb;
       errors++;
       $display("ERROR frame %0d: no status publish", frame_count);
     end
+
+    // Check one beat every three cycles while the DMA never pauses
+    if (valid_percent == 100) begin
+      $display("be2_pass_out: frame %0d, %0d sti_ beats in %0d cycles", frame_count, sti_beats, sti_last_cycle - sti_first_cycle + 1);
+      if (sti_last_cycle - sti_first_cycle > 3 * (sti_beats - 1) + 12 * (frame_ctus / 64)) begin
+        errors++;
+        $display("ERROR frame %0d: sti_ slower than one beat every three cycles", frame_count);
+      end
+    end
     frame_count++;
     frames_checked++;
   endtask
@@ -340,6 +354,18 @@ module be2_pass_out_tb;
   logic sti_taken = 1'b0;
   always @(posedge clk) begin
     sti_taken <= sti_tvalid && sti_tready;
+  end
+
+  // Time the transfers of the frame
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (!rst && sti_tvalid && sti_tready) begin
+      if (sti_beats == 0) begin
+        sti_first_cycle <= cycle_count;
+      end
+      sti_beats <= sti_beats + 1;
+      sti_last_cycle <= cycle_count;
+    end
   end
 
   // Return the statistics beat by beat with random gaps

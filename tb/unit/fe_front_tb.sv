@@ -71,6 +71,7 @@ module fe_front_tb #(
   alf_window u_window (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
     .smp_data        (smp_data),
