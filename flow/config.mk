@@ -1,0 +1,93 @@
+# alf_est flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     ?= alf_est
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
+export PLATFORM         = asap7
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/alf_est_func.sdc
+
+# SRAM macros
+SRAM_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The fakeram and fakeregfile macros have no layout
+export GDS_ALLOW_EMPTY = fake.*
+
+# Threshold voltages
+# LVT comes first, so it gives the flip-flops, ties and clock buffers.
+# Synthesis maps to LVT and RVT, and only the repair steps may use SLVT,
+# which must stay under 28% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Corners
+# Synthesis maps for the slow corner. The later stages time SS and FF
+# together, each with the SRAMs' typical views.
+export CORNER       = WC
+export CORNERS      = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Keep every module, so that each cell carries its unit's name. The stock
+# adder map and ABC in synth give slow carry chains on ASAP7, so both are
+# left out and only the flow's own ABC pass maps the logic.
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+
+# Floorplan
+# The first synthesis of the whole design gave 140,140 cells of 17,681 um2
+# with 18,486 flip-flops. The scan swap adds 0.073 um2 a flip-flop
+# (1,348 um2) and the SRAMs take 6,835 um2, so 54% utilization needs a core of
+# 47,900 um2. The die is 1.5:1 with the long side south, on whole sites and
+# rows, with margins of 38 sites and 8 rows around a core of 48,056 um2.
+export DIE_AREA  ?= 0 0 273.78 182.52
+export CORE_AREA ?= 2.052 2.16 271.728 180.36
+
+export FLOORPLAN_OBJECTS_TCL = $(OBJECTS_DIR)/floorplan_objects.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOORPLAN_OBJECTS_TCL)
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL               = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Any pin that the floorplan script leaves unplaced goes on the layers of its edge
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Placement and repair add buffers, whose supply pins stay open until
+# something connects them, so each step connects them itself.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
+
+# Skip the placement improver after legalization. Its own legalizer leaves
+# hundreds of cells off the site grid and overlapping on this floorplan
+# (DPL-0314, DPL-0311), and the flow then stops at DPL-0033.
+export ENABLE_DPO = 0
+
+# Clock tree
+# Port budgets follow the built tree, so the constraints are read again
+# after it, before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
