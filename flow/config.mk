@@ -44,13 +44,13 @@ export SYNTH_ARGS              = -noabc
 export ABC_CLOCK_PERIOD_IN_PS  = 909
 
 # Floorplan
-# The first synthesis of the whole design gave 140,140 cells of 17,681 um2
-# with 18,486 flip-flops. The scan swap adds 0.073 um2 a flip-flop
-# (1,348 um2) and the SRAMs take 6,835 um2, so 54% utilization needs a core of
-# 47,900 um2. The die is 1.5:1 with the long side south, on whole sites and
-# rows, with margins of 38 sites and 8 rows around a core of 48,056 um2.
-export DIE_AREA  ?= 0 0 273.78 182.52
-export CORE_AREA ?= 2.052 2.16 271.728 180.36
+# Synthesis at 18 lanes gave 108,202 cells of 14,526 um2 with 18,851
+# flip-flops. The scan swap adds 0.073 um2 a flip-flop (1,376 um2) and the
+# SRAMs take 6,835 um2, so 54% utilization needs a core of 42,100 um2. The
+# die is 1.5:1 with the long side south, on whole sites and rows, with
+# margins of 38 sites and 8 rows around a core of 42,160 um2.
+export DIE_AREA  ?= 0 0 256.77 171.18
+export CORE_AREA ?= 2.052 2.16 254.718 169.02
 
 export FLOORPLAN_OBJECTS_TCL = $(OBJECTS_DIR)/floorplan_objects.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOORPLAN_OBJECTS_TCL)

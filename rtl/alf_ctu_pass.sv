@@ -55,6 +55,14 @@ module alf_ctu_pass (
   logic        active_next;
   logic        group_hold_next;
   logic [1:0]  lane_next;
+  logic        ready_next;
+  logic        active_choice     [2];
+  logic        group_hold_choice [2];
+  logic [1:0]  lane_choice       [2];
+  logic        ready_choice      [2];
+  logic [5:0]  term_step;
+  logic [3:0]  step_row;
+  logic [3:0]  step_column;
   logic        flag_taken;
 
   // Taps of the current CTU
@@ -129,7 +137,10 @@ module alf_ctu_pass (
   // Look up the group of the CTU. The walk advances with the transfer of
   // beat 17, in the cycle that issues term 53, so the taps on group_coef
   // already belong to the next CTU when its term 0 is issued.
-  assign coef_group = pass_map[4 * region +: 4];
+  // Select by shifts and muxes with constant bases, since Yosys's read_slang
+  // turns a part select at 4 * region into a signed shift that goes the
+  // wrong way for regions 8 to 15
+  assign coef_group = 4'(pass_map >> {region, 2'b00});
 
   // Read the three terms of a beat in place and take the beat with the
   // last one, so that no beat buffer is needed. The source holds its data
@@ -138,46 +149,67 @@ module alf_ctu_pass (
   assign accept   = sti_tvalid && sti_tready;
   assign beat_end = (term == 6'd53);
 
+  // Form the next walk state both without and with a beat offered, so that
+  // the late sti_tvalid only selects between the two
   always_comb begin
-    active_next     = active;
-    group_hold_next = group_hold;
-    lane_next       = lane;
-    if (pass_start) begin
-      active_next     = 1'b1;
-      group_hold_next = 1'b0;
-      lane_next       = 2'd0;
-    end else begin
-      if (issue) begin
-        lane_next = (lane == 2'd2) ? 2'd0 : lane + 2'd1;
+    for (int v = 0; v < 2; v++) begin
+      active_choice[v]     = active;
+      group_hold_choice[v] = group_hold;
+      lane_choice[v]       = lane;
+      if (pass_start) begin
+        active_choice[v]     = 1'b1;
+        group_hold_choice[v] = 1'b0;
+        lane_choice[v]       = 2'd0;
+      end else begin
+        if ((v == 1) && active && !group_hold) begin
+          lane_choice[v] = (lane == 2'd2) ? 2'd0 : lane + 2'd1;
+        end
+        if ((v == 1) && sti_tready && beat_end && ctu_last) begin
+          active_choice[v] = 1'b0;
+        end
+        if ((v == 1) && sti_tready && beat_end && (ctu_index[5:0] == 6'd63)) begin
+          group_hold_choice[v] = 1'b1;
+        end
+        if (flag_taken) begin
+          group_hold_choice[v] = 1'b0;
+        end
       end
-      if (accept && beat_end && ctu_last) begin
-        active_next = 1'b0;
-      end
-      if (accept && beat_end && (ctu_index[5:0] == 6'd63)) begin
-        group_hold_next = 1'b1;
-      end
-      if (flag_taken) begin
-        group_hold_next = 1'b0;
-      end
+      ready_choice[v] = active_choice[v] && !group_hold_choice[v] && (lane_choice[v] == 2'd2);
     end
   end
 
+  assign active_next     = sti_tvalid ? active_choice[1] : active_choice[0];
+  assign group_hold_next = sti_tvalid ? group_hold_choice[1] : group_hold_choice[0];
+  assign lane_next       = sti_tvalid ? lane_choice[1] : lane_choice[0];
+  assign ready_next      = sti_tvalid ? ready_choice[1] : ready_choice[0];
+
+  // Step the term and look up the tap pair of the next one ahead of the issue
+  assign term_step   = beat_end ? 6'd0 : term + 6'd1;
+  assign step_row    = 4'(TERM_ROW >> {term_step, 2'b00});
+  assign step_column = 4'(TERM_COLUMN >> {term_step, 2'b00});
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      active     <= 1'b0;
-      group_hold <= 1'b0;
-      sti_tready <= 1'b0;
-      lane       <= 2'd0;
-      term       <= 6'd0;
+      active      <= 1'b0;
+      group_hold  <= 1'b0;
+      sti_tready  <= 1'b0;
+      lane        <= 2'd0;
+      term        <= 6'd0;
+      term_row    <= TERM_ROW[3:0];
+      term_column <= TERM_COLUMN[3:0];
     end else begin
       active     <= active_next;
       group_hold <= group_hold_next;
-      sti_tready <= active_next && !group_hold_next && (lane_next == 2'd2);
+      sti_tready <= ready_next;
       lane       <= lane_next;
       if (pass_start) begin
-        term <= 6'd0;
+        term        <= 6'd0;
+        term_row    <= TERM_ROW[3:0];
+        term_column <= TERM_COLUMN[3:0];
       end else if (issue) begin
-        term <= beat_end ? 6'd0 : term + 6'd1;
+        term        <= term_step;
+        term_row    <= step_row;
+        term_column <= step_column;
       end
     end
   end
@@ -205,10 +237,6 @@ module alf_ctu_pass (
   assign center_minus = {~group_coef[62], ~group_coef[62], group_coef[61:56]};
   assign center_plus  = {1'b0, group_coef[62], ~group_coef[62], group_coef[61:56]};
 
-  // Look up the tap pair of the term
-  assign term_row    = TERM_ROW[4 * term +: 4];
-  assign term_column = TERM_COLUMN[4 * term +: 4];
-
   // Register the term and the factors of its weight
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,7 +251,11 @@ module alf_ctu_pass (
     issue_first     <= (term == 6'd0);
     issue_end       <= beat_end;
     issue_frame_end <= beat_end && ctu_last;
-    issue_sum       <= sti_tdata[42 * lane +: SUM_BITS];
+    case (lane)
+      2'd0:    issue_sum <= sti_tdata[SUM_BITS-1:0];
+      2'd1:    issue_sum <= sti_tdata[42+SUM_BITS-1:42];
+      default: issue_sum <= sti_tdata[84+SUM_BITS-1:84];
+    endcase
     issue_factor_a  <= coef_value[term_row];
     if (term >= 6'd45) begin
       issue_factor_b <= -9'sd128;

@@ -63,6 +63,7 @@ module alf_flush (
   logic         read_q;
   logic         read_d1;
   logic         read_d2;
+  logic         read_d3;
   logic         read_next;
   logic [3:0]   read_offset;
   logic         read_half;
@@ -82,6 +83,10 @@ module alf_flush (
   logic [125:0] add_old;
   logic [125:0] add_addend;
   logic [125:0] add_sum;
+  logic         write_valid;
+  logic         write_half;
+  logic [7:0]   write_addr;
+  logic [125:0] write_data;
 
 
   logic         flush_access;
@@ -180,7 +185,7 @@ module alf_flush (
         end
 
         RUN: begin
-          if (!reads_left && !read_q && !read_d1 && !read_d2 && !add_valid) begin
+          if (!reads_left && !read_q && !read_d1 && !read_d2 && !add_valid && !write_valid) begin
             state <= CLOSE;
           end
         end
@@ -204,21 +209,22 @@ module alf_flush (
   end
 
   // Issue the record reads
-  // A read may not follow another read by one cycle, nor by three, because
-  // the write of each word lands three cycles after its read. Words in
+  // A read may not follow another read by one cycle, nor by four, because
+  // the write of each word lands four cycles after its read. Words in
   // flight count against the two stream entries, so that a stalled sto_
   // never overruns them. The count leaves out the beat that drains in the
   // same cycle, which keeps sto_tready off the read logic at some cost in
   // luma rate.
   assign pending   = {2'b00, entry_valid[0]} + {2'b00, entry_valid[1]} + {2'b00, read_d1} + {2'b00, read_d2};
   assign credit    = block_chroma || (pending <= 3'd1);
-  assign read_next = (state == RUN) && reads_left && !read_q && !read_d2 && credit;
+  assign read_next = (state == RUN) && reads_left && !read_q && !read_d3 && credit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q      <= 1'b0;
       read_d1     <= 1'b0;
       read_d2     <= 1'b0;
+      read_d3     <= 1'b0;
       read_offset <= '0;
       read_half   <= 1'b0;
       reads_left  <= 1'b0;
@@ -228,6 +234,7 @@ module alf_flush (
       read_q  <= read_next;
       read_d1 <= read_q;
       read_d2 <= read_d1;
+      read_d3 <= read_d2;
 
       if (state == LOCATE) begin
         read_offset <= '0;
@@ -290,19 +297,37 @@ module alf_flush (
     end
   end
 
-  // Add the word into the record as it is written
+  // Add the word into the record
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       add_sum[42 * k +: 42] = add_old[42 * k +: 42] + add_word[42 * k +: 42];
     end
   end
 
+  // Register the sum and write it one cycle later, because the SRAM's
+  // write data setup leaves no room for the adder
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= add_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_valid) begin
+      write_half <= add_half;
+      write_addr <= add_addr;
+      write_data <= add_sum;
+    end
+  end
+
   // Drive the region SRAMs
   // The merge unit reads only a completed bank, and the flush writes only
   // the bank of the frame in progress, so the two never meet on one SRAM.
-  assign flush_access = read_q || add_valid;
-  assign flush_half   = add_valid ? add_half : read_word_half;
-  assign flush_addr   = add_valid ? add_addr : read_addr;
+  assign flush_access = read_q || write_valid;
+  assign flush_half   = write_valid ? write_half : read_word_half;
+  assign flush_addr   = write_valid ? write_addr : read_addr;
   assign merge_addr   = {rec_record, 3'b000} + {3'b000, rec_record} + {4'b0000, rec_word};
 
   for (genvar s = 0; s < 4; s++) begin : g_sram
@@ -312,7 +337,7 @@ module alf_flush (
     assign merge_select = rec_read && (rec_bank == 1'(s / 2));
     assign flush_select = flush_access && (bank == 1'(s / 2)) && (flush_half == 1'(s % 2));
     assign sram_ce[s]   = merge_select || flush_select;
-    assign sram_we[s]   = flush_select && add_valid;
+    assign sram_we[s]   = flush_select && write_valid;
     assign sram_addr[s] = merge_select ? merge_addr : flush_addr;
 
     alf_sram_sp_256x128 u_sram (
@@ -320,7 +345,7 @@ module alf_flush (
       .ce    (sram_ce[s]),
       .we    (sram_we[s]),
       .addr  (sram_addr[s]),
-      .wdata ({2'b00, add_sum}),
+      .wdata ({2'b00, write_data}),
       .rdata (sram_rdata[s])
     );
   end

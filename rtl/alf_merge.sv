@@ -368,7 +368,11 @@ module alf_merge (
 
         // Number the groups in index order and place them in the map
         MAP: begin
-          region_map[4 * map_raster +: 4] <= map_group;
+          for (int region = 0; region < 16; region++) begin
+            if (map_raster == 4'(region)) begin
+              region_map[4 * region +: 4] <= map_group;
+            end
+          end
           group_count                     <= map_group;
           map_index                       <= map_index + 4'd1;
           if (map_index == 4'd15) begin

@@ -83,9 +83,9 @@ module alf_out (
       pass_height  <= 8'd0;
       pass_luma_on <= 1'b0;
     end else if (dec_start && (state == OUT_IDLE)) begin
-      pass_width   <= bank_width[8 * pass_bank +: 8];
-      pass_height  <= bank_height[8 * pass_bank +: 8];
-      pass_luma_on <= bank_ctrl[3 * pass_bank];
+      pass_width   <= pass_bank ? bank_width[15:8] : bank_width[7:0];
+      pass_height  <= pass_bank ? bank_height[15:8] : bank_height[7:0];
+      pass_luma_on <= pass_bank ? bank_ctrl[3] : bank_ctrl[0];
     end
   end
 

@@ -84,27 +84,16 @@ module alf_window (
 
   // Row stream requests
   logic [2:0]  turn;
+  logic [6:0]  turn_select;
   logic        stream_active  [7];
   logic        stream_parity  [7];
   logic [8:0]  stream_pointer [7];
   logic [1:0]  stream_half    [7];
   logic        stream_start   [7];
-  logic        turn_active;
-  logic        turn_parity;
+  logic        stream_request [7];
+  logic        stream_finish  [7];
   logic [8:0]  turn_pointer;
-  logic [1:0]  turn_half;
-  logic [10:0] turn_bound;
-  logic        turn_complete;
-  logic        turn_credit;
-  logic [8:0]  bound_distance;
-  logic [8:0]  commit_distance;
-  logic        bound_ahead;
-  logic        before_bound;
-  logic        final_word;
-  logic        in_range;
-  logic        committed;
   logic        request;
-  logic        finish;
   logic        lb_read;
   logic [6:0]  lb_read_address;
   logic [63:0] lb_read_data;
@@ -428,47 +417,61 @@ module alf_window (
   end
 
   // Give each row stream one read slot in seven
+  // Keep the turn one-hot as well, so that each stream forms its own request
+  // and the turn only gates it at the end, off the pointer arithmetic.
   always_ff @(posedge clk) begin
     if (rst) begin
-      turn <= '0;
+      turn        <= '0;
+      turn_select <= 7'b0000001;
     end else begin
-      turn <= (turn == 3'd6) ? 3'd0 : turn + 3'd1;
+      turn        <= (turn == 3'd6) ? 3'd0 : turn + 3'd1;
+      turn_select <= {turn_select[5:0], turn_select[6]};
     end
   end
 
-  assign turn_active   = stream_active[turn];
-  assign turn_parity   = stream_parity[turn];
-  assign turn_pointer  = stream_pointer[turn];
-  assign turn_half     = stream_half[turn];
-  assign turn_complete = slot_complete[turn_parity];
-  assign turn_credit   = stream_credit[turn];
-
-  // Bound stream s by the start of the row five rows below its own
-  always_comb begin
-    turn_bound = slot_end[turn_parity];
-    for (int s = 0; s < 6; s++) begin
-      if (turn == 3'(s)) begin
-        turn_bound = slot_recent[turn_parity][5-s];
-      end
-    end
-  end
-
-  assign bound_distance  = turn_bound[10:2] - turn_pointer;
-  assign commit_distance = commit_word - turn_pointer;
-  assign bound_ahead     = (bound_distance != 9'd0) & ~bound_distance[8];
-  assign before_bound    = bound_ahead | ((bound_distance == 9'd0) & (turn_half < turn_bound[1:0]));
-  assign final_word      = ~bound_ahead | ((bound_distance == 9'd1) & (turn_bound[1:0] == 2'd0));
-
-  // Let the bottom stream run to the written data until its block is complete
-  assign in_range  = before_bound | ((turn == 3'd6) & ~turn_complete);
-  assign committed = (commit_distance != 9'd0) & ~commit_distance[8];
-  assign request   = turn_active & in_range & committed & turn_credit;
-  assign finish    = turn_active & turn_complete & (request ? final_word : ~before_bound);
-
-  // Move a stream to the next block once the column former has reached its own block
+  // Decide each stream's request in parallel
   for (genvar s = 0; s < 7; s++) begin : g_request
-    assign stream_start[s]   = ~stream_active[s] & slot_ready[stream_parity[s]] & ((consume_parity != stream_parity[s]) | ~running);
-    assign stream_reserve[s] = request & (turn == 3'(s));
+    logic        parity;
+    logic        complete;
+    logic [10:0] bound;
+    logic [8:0]  bound_distance;
+    logic [8:0]  commit_distance;
+    logic        bound_ahead;
+    logic        before_bound;
+    logic        final_word;
+    logic        in_range;
+    logic        committed;
+
+    assign parity   = stream_parity[s];
+    assign complete = slot_complete[parity];
+
+    // Bound stream s by the start of the row five rows below its own
+    if (s < 6) begin : g_row_bound
+      assign bound = slot_recent[parity][5-s];
+    end else begin : g_block_bound
+      assign bound = slot_end[parity];
+    end
+
+    assign bound_distance  = bound[10:2] - stream_pointer[s];
+    assign commit_distance = commit_word - stream_pointer[s];
+    assign bound_ahead     = (bound_distance != 9'd0) & ~bound_distance[8];
+    assign before_bound    = bound_ahead | ((bound_distance == 9'd0) & (stream_half[s] < bound[1:0]));
+    assign final_word      = ~bound_ahead | ((bound_distance == 9'd1) & (bound[1:0] == 2'd0));
+
+    // Let the bottom stream run to the written data until its block is complete
+    if (s == 6) begin : g_open_range
+      assign in_range = before_bound | ~complete;
+    end else begin : g_closed_range
+      assign in_range = before_bound;
+    end
+
+    assign committed         = (commit_distance != 9'd0) & ~commit_distance[8];
+    assign stream_request[s] = stream_active[s] & in_range & committed & stream_credit[s];
+    assign stream_finish[s]  = stream_active[s] & complete & (stream_request[s] ? final_word : ~before_bound);
+
+    // Move a stream to the next block once the column former has reached its own block
+    assign stream_start[s]   = ~stream_active[s] & slot_ready[parity] & ((consume_parity != parity) | ~running);
+    assign stream_reserve[s] = stream_request[s] & turn_select[s];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -478,18 +481,28 @@ module alf_window (
         stream_half[s]    <= '0;
       end else if (stream_start[s]) begin
         stream_active[s]  <= 1'b1;
-        stream_pointer[s] <= slot_start[stream_parity[s]][s][10:2];
-        stream_half[s]    <= slot_start[stream_parity[s]][s][1:0];
-      end else if (turn == 3'(s)) begin
-        if (request) begin
-          stream_pointer[s] <= turn_pointer + 9'd1;
+        stream_pointer[s] <= slot_start[parity][s][10:2];
+        stream_half[s]    <= slot_start[parity][s][1:0];
+      end else if (turn_select[s]) begin
+        if (stream_request[s]) begin
+          stream_pointer[s] <= stream_pointer[s] + 9'd1;
           stream_half[s]    <= 2'd0;
         end
-        if (finish) begin
+        if (stream_finish[s]) begin
           stream_active[s] <= 1'b0;
-          stream_parity[s] <= ~turn_parity;
+          stream_parity[s] <= ~parity;
         end
       end
+    end
+  end
+
+  // Select the request and the pointer of the stream in turn
+  always_comb begin
+    request      = 1'b0;
+    turn_pointer = '0;
+    for (int s = 0; s < 7; s++) begin
+      request      = request | stream_reserve[s];
+      turn_pointer = turn_pointer | (stream_pointer[s] & {9{turn_select[s]}});
     end
   end
 
