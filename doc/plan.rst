@@ -412,3 +412,73 @@ clock runs at 10 ns.
 The CTU pass forms ``Q`` one term a cycle on one 34 x 16 product path, so a
 CTU takes 54 cycles, one beat every three cycles. That is faster than the one
 beat every four cycles that the statistics DMA must sustain.
+
+Floorplan
+---------
+
+The die is 256.77 um x 171.18 um, 1.5:1 with the long side south, around a
+core of 252.67 um x 166.86 um. It is sized from the synthesis at 18 lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - Standard cells after synthesis (108,202 cells)
+     - 14,526
+   * - Scan flip-flops in place of plain ones (18,851 at 0.073 um2 more)
+     - 1,376
+   * - SRAM macros
+     - 6,835
+   * - Sum, at 54% utilization
+     - 42,100
+
+The data flows from the south-west corner east through the array, north into
+the region SRAMs, east into the solver and south to the output.
+``flow/floorplan.py`` finds the macros by master and the ports by prefix and
+places them as follows:
+
+* the four region SRAMs turned R90 in two rows of two along the north edge,
+  with their pins facing south toward the flush and a 12.5 um channel
+  between the rows (the upper row's nets cross the lower row on M5 to M7,
+  since the macros block M1 to M4 only);
+* the cost table and the working memory on the east edge, upright, pins
+  facing west, with an 8 um channel to the region SRAMs;
+* the line buffer on the west edge, mirrored so that its pins face east,
+  near the sample input;
+* the stream ports on the south edge on M5 and M7 in the order ``smp_``,
+  ``sto_``, ``sti_``, ``flt_`` from west to east, with ``clk`` and ``rst_n``
+  between the sample input and the statistics output;
+* ``reg_``, ``cfg_clk``, ``cfg_rst_n``, ``test_mode`` and ``scan_`` on the
+  west edge on M4 and M6.
+
+Every macro has a 2 um halo. ``scripts/check_floorplan.py`` holds the placed
+design to these rules, to the aspect ratio and utilization, to the routing
+and supply layers, and to scan flip-flops only.
+
+Power grid and threshold voltage
+--------------------------------
+
+The standard-cell rails are on M1 and M2, and the power straps are on M9,
+1 um wide at an 8 um pitch, with via stacks down to the rails. M8 straps at
+the same pitch lie over the turned region SRAMs and reach their M4 pins, and
+the upright SRAMs connect from M9 to M4. Signal and clock routing ends at M7.
+The static IR drop has not been analysed yet.
+
+LVT is the first threshold, so flip-flops, clock buffers and ties are LVT.
+Synthesis maps to LVT and RVT only, because the first synthesis with SLVT
+allowed gave 29.3% SLVT cells, over the limit of 28%. The repair steps can
+swap in SLVT cells on failing paths.
+
+Constraints
+-----------
+
+``constraints/alf_est_func.sdc`` and ``constraints/alf_est_shift.sdc`` are
+arranged by clock and interface. Port delays count from the mean clock
+arrival at the registers, so they follow the clock tree. Every cell and net
+carries a 5% derate, and the SRAMs, whose views have one corner only, carry
+10%. The two clocks are asynchronous, so each crossing is bounded by a
+maximum delay of one ``clk`` period that ignores clock latency, with hold
+removed. The crossing data is held stable by the four-phase handshake, so
+this bound only keeps the data ahead of the synchronized request.
