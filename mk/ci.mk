@@ -9,7 +9,7 @@ ci: model-test cases xcheck ci-function check-place ci-early
 	@echo "ci: every check passed"
 
 ci-function:
-	signoff run signoff/alf_est.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/alf_est.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-early: check-place
 	signoff run signoff/alf_est.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff-early

@@ -73,6 +73,16 @@ module alf_ctu_pass (
   logic [3:0]        term_column;
 
   // Issue stage
+  logic                pick_valid;
+  logic                pick_first;
+  logic                pick_end;
+  logic                pick_frame_end;
+  logic [1:0]          pick_lane;
+  logic [127:0]        pick_data;
+  logic [63:0]         pick_coef;
+  logic [5:0]          pick_term;
+  logic [3:0]          pick_row;
+  logic [3:0]          pick_column;
   logic                issue_valid;
   logic                issue_first;
   logic                issue_end;
@@ -228,51 +238,73 @@ module alf_ctu_pass (
   // Decode the taps
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      coef_value[k] = 8'(signed'(group_coef[7 * k +: 7]));
+      coef_value[k] = 8'(signed'(pick_coef[7 * k +: 7]));
     end
-    coef_value[8] = signed'(group_coef[63:56]);
+    coef_value[8] = signed'(pick_coef[63:56]);
   end
 
   // Offset the centre tap by 64 without an adder
-  assign center_minus = {~group_coef[62], ~group_coef[62], group_coef[61:56]};
-  assign center_plus  = {1'b0, group_coef[62], ~group_coef[62], group_coef[61:56]};
+  assign center_minus = {~pick_coef[62], ~pick_coef[62], pick_coef[61:56]};
+  assign center_plus  = {1'b0, pick_coef[62], ~pick_coef[62], pick_coef[61:56]};
+
+  // Register the issued term with its group's taps, since the group lookup
+  // runs through the region map and the output unit's coefficient store
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_first     <= (term == 6'd0);
+    pick_end       <= beat_end;
+    pick_frame_end <= beat_end && ctu_last;
+    pick_lane      <= lane;
+    pick_data      <= sti_tdata;
+    pick_coef      <= group_coef;
+    pick_term      <= term;
+    pick_row       <= term_row;
+    pick_column    <= term_column;
+  end
 
   // Register the term and the factors of its weight
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= issue;
+      issue_valid <= pick_valid;
     end
   end
 
   // Leave the data stages free-running, since only the valid bits hold state
   always_ff @(posedge clk) begin
-    issue_first     <= (term == 6'd0);
-    issue_end       <= beat_end;
-    issue_frame_end <= beat_end && ctu_last;
-    case (lane)
-      2'd0:    issue_sum <= sti_tdata[SUM_BITS-1:0];
-      2'd1:    issue_sum <= sti_tdata[42+SUM_BITS-1:42];
-      default: issue_sum <= sti_tdata[84+SUM_BITS-1:84];
+    issue_first     <= pick_first;
+    issue_end       <= pick_end;
+    issue_frame_end <= pick_frame_end;
+    case (pick_lane)
+      2'd0:    issue_sum <= pick_data[SUM_BITS-1:0];
+      2'd1:    issue_sum <= pick_data[42+SUM_BITS-1:42];
+      default: issue_sum <= pick_data[84+SUM_BITS-1:84];
     endcase
-    issue_factor_a  <= coef_value[term_row];
-    if (term >= 6'd45) begin
+    issue_factor_a  <= coef_value[pick_row];
+    if (pick_term >= 6'd45) begin
       issue_factor_b <= -9'sd128;
-    end else if (term_row == term_column) begin
-      issue_factor_b <= 9'(coef_value[term_column]);
+    end else if (pick_row == pick_column) begin
+      issue_factor_b <= 9'(coef_value[pick_column]);
     end else begin
-      issue_factor_b <= 9'(coef_value[term_column]) <<< 1;
+      issue_factor_b <= 9'(coef_value[pick_column]) <<< 1;
     end
 
     // Fold the unfiltered distortion into the weights of E(8, 8) and y(8),
     // as c8 * c8 - 4096 = (c8 - 64) * (c8 + 64) and 8192 - 128 * c8 =
     // (c8 - 64) * -128, so that no offset is added after the multiply
-    if (term == 6'd44) begin
+    if (pick_term == 6'd44) begin
       issue_factor_a <= center_minus;
       issue_factor_b <= center_plus;
     end
-    if (term == 6'd53) begin
+    if (pick_term == 6'd53) begin
       issue_factor_a <= center_minus;
     end
   end

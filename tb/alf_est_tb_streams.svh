@@ -15,6 +15,7 @@
     logic [31:0] exp_solves;
     bit          check_latency;
     bit          corrupt_tlast;
+    bit          starved;
     bit          nonzero;
     int          number;
     longint      first_cycle;
@@ -50,6 +51,9 @@
   int           case_first_seq = 0;
   int           gen_ptr = 0;
 
+  // Source gap of a starved frame, in percent of cycles
+  localparam int StarvedGapPct = 85;
+
   // Stream options that tests set
   bit     stall_mode = 1'b0;
   int     smp_gap_pct = 0;
@@ -61,6 +65,14 @@
   int     hold_ctu = -1;
   int     hold_cycles = 10_000;
   bit     hold_done = 1'b0;
+
+  // Hold of the first flag beat of a frame
+  int     flag_hold_seq = -1;
+  int     flag_hold_cycles = 100;
+  longint flag_hold_until = -1;
+  bit     flag_hold_started = 1'b0;
+  bit     flag_hold_done = 1'b0;
+  int     flag_hold_offered = 0;
 
   // Input side
   int  drive_seq = 0;
@@ -400,17 +412,20 @@
   end
 
   // Drive one frame on smp_ from falling edges; valid never drops before
-  // its beat is taken
+  // its beat is taken. A starved frame comes slower than the array takes
+  // windows, so the row streams catch up with the line buffer writer and
+  // read up to their bounds before the block is complete.
   task automatic send_frame(int seq);
     int i = 0;
     bit offered = 1'b0;
+    int gap_pct = fr[seq].starved ? StarvedGapPct : smp_gap_pct;
     clk_align();
     drive_seq = seq;
     while (i < fr[seq].beat_count) begin
       if (core_abort) begin
         break;
       end
-      if (!offered && smp_gap_pct > 0 && ($urandom % 100) < smp_gap_pct) begin
+      if (!offered && gap_pct > 0 && ($urandom % 100) < gap_pct) begin
         smp_valid = 1'b0;
         @(negedge clk);
         continue;
@@ -476,6 +491,43 @@
     end
   end
 
+  // Keep the Cr beat of frame flag_hold_seq on flt_ until flag_hold_cycles
+  // after the DMA has delivered 64 CTUs, so that the output unit cannot
+  // take the first flag beat while the pass has CTU 64 offered on sti_. The
+  // pass starts when the Cr beat is loaded. Ready drops for a cycle after
+  // each beat of the frame, because the bench's beat count moves on the
+  // edge of the transfer and ready must already be low at the next edge.
+  function automatic bit flag_holding();
+    int seq = flag_hold_seq;
+    if (seq < 0 || flag_hold_done || flt_seq != seq) begin
+      return 1'b0;
+    end
+    if (flt_valid && flt_ready) begin
+      return 1'b1;
+    end
+    if (!flt_valid || flt_index < 2 || flt_index != 3 + int'(flt_buf[0][15:11])) begin
+      return 1'b0;
+    end
+    if (!flag_hold_started) begin
+      flag_hold_started = 1'b1;
+      note($sformatf("flt_ready held low on the Cr beat of frame %0d", seq));
+    end
+    if (sti_seq > seq || (sti_seq == seq && sti_index >= 18 * 64)) begin
+      if (flag_hold_until < 0) begin
+        flag_hold_until = cycle + flag_hold_cycles;
+      end else if (cycle >= flag_hold_until) begin
+        flag_hold_done = 1'b1;
+        note($sformatf("flt_ready released after 64 CTUs of frame %0d; sti_ offered CTU 64 for %0d cycles",
+                       seq, flag_hold_offered));
+        return 1'b0;
+      end
+      if (sti_tvalid) begin
+        flag_hold_offered++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Ready inputs: random traffic, stall patterns and holds
   always @(posedge clk) begin
     if (random_inputs) begin
@@ -494,7 +546,7 @@
       end else begin
         sto_tready <= 1'b1;
       end
-      if (flt_hold) begin
+      if (flt_hold || flag_holding()) begin
         flt_ready <= 1'b0;
       end else if (stall_mode) begin
         flt_ready <= ($urandom % 100) < 50;

@@ -308,7 +308,8 @@
     drain();
   endtask
 
-  // Back-pressure on every stream, with one 10,000-cycle hold of sto_tready
+  // Back-pressure on every stream, with one 10,000-cycle hold of sto_tready,
+  // after a first frame from a starved source
   task automatic test_stall();
     int seqs [$];
     int last;
@@ -319,6 +320,7 @@
     end else begin
       seqs.push_back(generate_frame(2, 1, 32'h7, 32'h100, ContentBlur, 32, 64));
       seqs.push_back(generate_frame(3, 2, 32'h7, 32'h100, ContentBlur, 64, 8));
+      fr[seqs[0]].starved = 1'b1;
     end
     foreach (seqs[i]) begin
       fr[seqs[i]].check_latency = 1'b0;
@@ -336,9 +338,11 @@
     drain();
   endtask
 
-  // A new picture size, lambda and enables on every frame
+  // A new picture size, lambda and enables on every frame, and last a frame
+  // of more than 64 CTUs whose first flag beat is held in the CTU pass
   task automatic test_config();
     int seqs [$];
+    int wide;
     power_on();
     if (case_name != "") begin
       load_case(case_name);
@@ -349,7 +353,15 @@
       seqs.push_back(generate_frame(1, 2, 32'h1, 32'h0010, ContentBlur, 64, 16));
       seqs.push_back(generate_frame(2, 1, 32'h3, 32'h0100, ContentBlur));
     end
+
+    // Add 66 CTUs at the least cost: 32 full, the rest 8 samples wide or high
+    wide = generate_frame(33, 2, 32'h5, 32'h0040, ContentBlur, 8, 8);
+    seqs.push_back(wide);
+    flag_hold_seq = wide;
     run_frames(seqs);
+    if (!flag_hold_done) begin
+      fail($sformatf("the hold of frame %0d's first flag beat never ended", wide));
+    end
     drain();
   endtask
 
