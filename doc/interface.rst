@@ -439,15 +439,21 @@ is low during a configuration reset. Both clocks must run during a reset.
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Clears every core flip-flop: accumulators, capture, queues, both
-       banks' record state, the decision pass, the frame number and the
-       pending configuration, which returns to the reset values of the table
+     - Clears every core control flip-flop and every accumulator: queue
+       and capture state, both banks' record state, the decision pass, the
+       frame number and the pending configuration. Data registers that are
+       read only under a valid flag keep their contents. The pending
+       configuration returns to the reset values of the table
        above. Transfers under way on ``smp_``, ``sto_``, ``sti_`` and ``flt_``
        are abandoned, and the next frame starts in bank 0. SRAM contents are
        not cleared and are never read before they are written again. The
        configuration domain keeps its registers and its ``STATUS``. A
-       configuration transfer that is under way completes after the reset,
-       and the core then holds its snapshot. Otherwise you must write
+       configuration transfer that the configuration side still shows as
+       busy is sent again after the reset, and the core then holds its
+       snapshot. If the reset falls after the core took the snapshot but
+       before the configuration side saw the transfer end, the core holds
+       either the snapshot or the reset values, so you must then write
+       ``COMMIT`` again. Otherwise you must write
        ``COMMIT`` again for the staged configuration to apply.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
