@@ -37,3 +37,12 @@ something follows the table.
      - not routed
      - not routed
      - 108,355 / 15,870 um2
+   * - P3
+     - 3c2bde8
+     - detailed placement
+     - +0.5
+     - 0
+     - -15.3
+     - not routed
+     - not routed
+     - 108,561 / 15,938 um2
