@@ -1,6 +1,6 @@
 # alf_est flow settings
 
-PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME     ?= alf_est
 export DESIGN_NICKNAME ?= $(DESIGN_NAME)
@@ -57,7 +57,7 @@ export MACRO_PLACEMENT_TCL   = $(FLOORPLAN_OBJECTS_TCL)
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
-export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export PDN_TCL               = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Any pin that the floorplan script leaves unplaced goes on the layers of its edge
@@ -81,13 +81,34 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export ENABLE_DPO = 0
 
 # Clock tree
+# pre_cts.tcl stitches the scan chains and takes the SRAM clock pins off the
+# clock net, so that the builder puts no macro tree beside the register tree;
+# post_cts.tcl hangs each SRAM pin on the nearest ungated leaf. The lane and
+# storage clock gates get their levels balanced against the free branches.
+# Leaf clusters of at most 16 sinks within 40 um keep the leaf slew low, and
+# the buffers are LVT, the flip-flops' threshold.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 # Port budgets follow the built tree, so the constraints are read again
 # after it, before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 
+# Repair margins in ps: hold at the fast corner gets 15 ps beyond the
+# constraints' 8 ps uncertainty, setup 10 ps for the change from placement
+# estimates to extracted wires.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# Final report
+# M8 and M9 get their resistance before the drop analysis
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl

@@ -6,6 +6,10 @@ FLOW_VARIANT ?= base
 FLOW_DESIGN  ?= alf_est
 FLOW_CORES    = 8
 
+# The clock tree, routing and final stages run on 10 threads, pinned, since
+# detailed routing differs with the thread count
+FLOW_BACKEND_CORES = 10
+
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/$(FLOW_VARIANT)
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/$(FLOW_DESIGN)/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(FLOW_DESIGN)/$(FLOW_VARIANT)
@@ -25,11 +29,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES)
 
+# From the clock tree on, clock wires are estimated on their own layers. The
+# platform sets SET_RC_TCL itself, so the file is given on the command line.
+ORFS_BACKEND = $(ORFS) NUM_CORES=$(FLOW_BACKEND_CORES) SET_RC_TCL=$(ROOT)/flow/set_rc.tcl
+
 # Later stages take the synthesized netlist as it is, so that an RTL change
 # during a run never starts a synthesis with their cell list
 FLOW_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_synth.odb -o $(FLOW_RESULTS)/1_synth.sdc
 
-.PHONY: synth floorplan place place-gp check-place place-timing
+.PHONY: synth floorplan place place-gp check-place place-timing cts grt route finish
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" synth
@@ -40,7 +48,9 @@ synth:
 floorplan: synth
 	$(ORFS) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" 2_1_floorplan
 	openroad -python -no_splash -exit $(ROOT)/flow/floorplan.py \
-	  $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_OBJECTS)/floorplan_objects.tcl
+	  $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_OBJECTS)/floorplan_objects.tcl.new
+	cmp -s $(FLOW_OBJECTS)/floorplan_objects.tcl.new $(FLOW_OBJECTS)/floorplan_objects.tcl \
+	  || mv $(FLOW_OBJECTS)/floorplan_objects.tcl.new $(FLOW_OBJECTS)/floorplan_objects.tcl
 	$(ORFS) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" floorplan
 
 place: floorplan
@@ -67,3 +77,17 @@ place-timing: place
 	  SS_LIBS="$(FLOW_SS_LIBS)" FF_LIBS="$(FLOW_FF_LIBS)" \
 	  openroad -no_init -no_splash -exit $(ROOT)/flow/report_timing.tcl \
 	  | tee $(FLOW_REPORTS)/place_timing_by_unit.txt
+
+# Scan stitching, clock tree and repair
+cts: place
+	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
+
+grt: cts
+	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" grt
+
+route: grt
+	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+
+# Fill, final database, GDS and the flow's own reports
+finish: route
+	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
