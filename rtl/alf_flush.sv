@@ -97,7 +97,7 @@ module alf_flush (
   logic [3:0]   sram_ce;
   logic [3:0]   sram_we;
   logic [7:0]   sram_addr [4];
-  logic [125:0] sram_rdata [4];
+  logic [127:0] sram_rdata [4];
 
   logic         merge_written;
   logic         merge_written_d1;
@@ -291,7 +291,7 @@ module alf_flush (
   always_ff @(posedge clk) begin
     if (cap_pop) begin
       add_word <= add_addend;
-      add_old  <= block_written ? sram_rdata[{bank, pop_half}] : '0;
+      add_old  <= block_written ? sram_rdata[{bank, pop_half}][125:0] : '0;
       add_half <= pop_half;
       add_addr <= pop_addr;
     end
@@ -345,7 +345,7 @@ module alf_flush (
       .ce    (sram_ce[s]),
       .we    (sram_we[s]),
       .addr  (sram_addr[s]),
-      .wdata (write_data),
+      .wdata ({2'b00, write_data}),
       .rdata (sram_rdata[s])
     );
   end
@@ -363,7 +363,7 @@ module alf_flush (
 
   always_ff @(posedge clk) begin
     if (merge_written_d2) begin
-      rec_data <= {sram_rdata[{merge_bank_d2, 1'b1}], sram_rdata[{merge_bank_d2, 1'b0}]};
+      rec_data <= {sram_rdata[{merge_bank_d2, 1'b1}][125:0], sram_rdata[{merge_bank_d2, 1'b0}][125:0]};
     end else begin
       rec_data <= '0;
     end
