@@ -348,8 +348,9 @@ of the views is 218 ps. Read data is therefore valid two cycles after the
 access. A region record is 18 words of three 42-bit terms. Words 0 to 8 are
 in the first SRAM of the bank and words 9 to 17 in the second, at address
 ``9r + (w mod 9)``, so a bank uses 162 of 256 words in each. Bank ``b`` holds
-the frames of parity ``b``. The SRAM views have one corner only, so their
-timing figures are estimates and carry a 10% derate.
+the frames of parity ``b``. A record word of 126 bits sits in bits 125:0 of
+the macro. The SRAM views have one corner only, so their timing figures are
+estimates and carry a 10% derate.
 
 Frame timeline
 --------------
@@ -404,7 +405,17 @@ Test
 The design has full scan with 16 chains. Chain 15 holds the ``cfg_clk``
 flip-flops and chains 0 to 14 the ``clk`` flip-flops, so no chain changes
 clock and no lockup latch is needed. Flip-flops are swapped to ``SDFH`` cells
-and stitched by location by project scripts. The clock gates are ``ICG``
+after the floorplan (``flow/scan_swap.tcl``) and stitched after the clock
+tree (``flow/scan_stitch.tcl``). Each clock chain covers one horizontal band
+of the core with an equal share of the flip-flops, runs east along the
+band's lower half and back west along its upper half, and so starts and ends
+near the scan ports on the west edge. Within a band, the flip-flops of one
+clock leaf follow each other, so that most shift paths see no clock skew.
+Each synchronizer's first stage is stitched just ahead of its own second
+stage. Because ``SDFH`` has only ``QN``, a chain of ``n`` flip-flops returns
+its input inverted ``n`` times. ``scripts/scan_shift.sh`` shifts a random
+stream through every chain of the final netlist and checks it at
+``scan_out``. The clock gates are ``ICG``
 cells behind ``alf_clock_gate``, with the test enable on ``scan_en``. In the
 ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 by case analysis, and every
 clock runs at 10 ns.
@@ -412,6 +423,29 @@ clock runs at 10 ns.
 The CTU pass forms ``Q`` one term a cycle on one 34 x 16 product path, so a
 CTU takes 54 cycles, one beat every three cycles. That is faster than the one
 beat every four cycles that the statistics DMA must sustain.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge between the sample input and the
+statistics output, where the window former and the array meet, and the
+tree's root buffer sits at that pin. The tree is built by
+``clock_tree_synthesis`` from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells,
+with leaf clusters of at most 16 sinks within 40 um. The 142 clock gates get
+subtrees of their own, and the builder balances their latency against the
+free branches. Clock wires are estimated with the M5 resistance (19 ohm/um)
+in place of the platform's 51 ohm/um, because the tree routes on M4 to M7.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+so that the builder puts them on no macro tree of their own
+(``flow/pre_cts.tcl``). After the tree, each is hung on the net that feeds the
+nearest ungated leaf buffer (``flow/post_cts.tcl``). The SRAM is then clocked
+one buffer ahead of the registers around it, which leaves room for its 50 ps
+input hold time. The constraints are then read again, so that the port
+budgets count from the mean arrival of the built tree, and setup and hold
+are repaired with 10 ps and 15 ps of margin at both corners. The flow leaves
+``scan_en`` free during repair, so that the shift paths into ``SI`` are
+repaired for hold too.
 
 Floorplan
 ---------
@@ -439,10 +473,11 @@ the region SRAMs, east into the solver and south to the output.
 ``flow/floorplan.py`` finds the macros by master and the ports by prefix and
 places them as follows:
 
-* the four region SRAMs turned R90 in two rows of two along the north edge,
-  with their pins facing south toward the flush and a 12.5 um channel
-  between the rows (the upper row's nets cross the lower row on M5 to M7,
-  since the macros block M1 to M4 only);
+* the four region SRAMs upright along the north edge in two pairs, one pair
+  a bank, the west SRAM of each pair mirrored (MY), so that each pair's pins
+  face each other across a 20 um channel that holds the read registers.
+  Turned SRAMs would have their pins off the M4 tracks, and the router finds
+  no access point on some of them (DRT-0073);
 * the cost table and the working memory on the east edge, upright, pins
   facing west, with an 8 um channel to the region SRAMs;
 * the line buffer on the west edge, mirrored so that its pins face east,
@@ -461,10 +496,10 @@ Power grid and threshold voltage
 --------------------------------
 
 The standard-cell rails are on M1 and M2, and the power straps are on M9,
-1 um wide at an 8 um pitch, with via stacks down to the rails. M8 straps at
-the same pitch lie over the turned region SRAMs and reach their M4 pins, and
-the upright SRAMs connect from M9 to M4. Signal and clock routing ends at M7.
-The static IR drop has not been analysed yet.
+1 um wide at an 8 um pitch, with via stacks down to the rails. Every SRAM
+stands upright, so its M4 supply bars run east to west under the M9 straps
+and join them by via stacks. Signal and clock routing ends at M7, and the
+block's supply pins are the M9 straps.
 
 LVT is the first threshold, so flip-flops, clock buffers and ties are LVT.
 Synthesis maps to LVT and RVT only, because the first synthesis with SLVT

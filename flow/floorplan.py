@@ -34,7 +34,7 @@ SUFFIX_ORDER = ["valid", "tvalid", "ready", "tready", "req", "we", "ack",
 
 # Sizes in microns
 EAST_CHANNEL = 8.0
-ROW_CHANNEL = 12.5
+PAIR_CHANNEL = 20.0
 MACRO_GAP = 4.0
 LINE_BUFFER_HEIGHT = 0.16
 
@@ -98,7 +98,7 @@ def main():
     lines = [
         "# Macro and pin placement written by flow/floorplan.py",
         "",
-        "# Place a macro by the lower-left corner of its turned outline and fix it",
+        "# Place a macro by the lower-left corner of its outline and fix it",
         "proc place_sram {name x y orientation} {",
         "  set inst [[ord::get_db_block] findInst $name]",
         "  $inst setOrient $orientation",
@@ -118,10 +118,9 @@ def main():
         macros[name].sort(key=lambda inst: inst.getName())
         log(f"{name}: {', '.join(inst.getName() for inst in macros[name])}")
 
-    def size(master_name, turned):
+    def size(master_name):
         master = db.findMaster(master_name)
-        width, height = master.getWidth(), master.getHeight()
-        return (height, width) if turned else (width, height)
+        return master.getWidth(), master.getHeight()
 
     def snap(value, pitch, offset=0.0):
         step = int(round(pitch * dbu))
@@ -130,21 +129,14 @@ def main():
 
     def place(inst, x, y, orientation):
         # Keep every macro edge on the site grid, so that the row segments
-        # beside it stay aligned, and put its pins on tracks: upright pins on
-        # M4 by a y on 2.16 um, turned pins on M5 by an x of 0.024 um past
-        # the 0.048 um pitch.
-        site = int(round(0.054 * dbu))
+        # beside it stay aligned, and put its M4 pins on tracks by a y on
+        # 2.16 um
         x = core.xMin() + snap(x - core.xMin(), 0.054)
         y = core.yMin() + snap(y - core.yMin(), 0.27)
-        if orientation == "R90":
-            while (x - int(0.024 * dbu)) % int(0.048 * dbu):
-                x -= site
-        else:
-            y = snap(y, 2.16)
+        y = snap(y, 2.16)
         lines.append(f"place_sram {{{inst.getName()}}} {x / dbu:.3f} {y / dbu:.3f} {orientation}")
 
     east_channel = int(EAST_CHANNEL * dbu)
-    row_channel = int(ROW_CHANNEL * dbu)
     gap = int(MACRO_GAP * dbu)
 
     # Place the cost and working memories on the east edge, pins facing west
@@ -153,26 +145,29 @@ def main():
     top = core.yMax()
     for master_name in ["fakeram_256x64", "fakeregfile_64x64"]:
         for inst in macros.get(master_name, []):
-            width, height = size(master_name, False)
+            width, height = size(master_name)
             top -= height
             place(inst, core.xMax() - width, top, "R0")
             top -= gap
             east_width = max(east_width, width)
     lines.append("")
 
-    # Place the region SRAMs turned into two rows along the north edge, pins
-    # facing south toward the flush unit
-    lines.append("# Region SRAMs, two rows on the north edge, pins south")
+    # Place the region SRAMs upright along the north edge in two pairs, one
+    # pair a bank, each pair's pins facing each other across a channel. The
+    # router finds no access point on some pins of a turned 256x128 macro
+    # (DRT-0073), so these macros stay upright.
+    lines.append("# Region SRAMs, two facing pairs on the north edge")
     regions = macros.get("fakeram_256x128", [])
-    width, height = size("fakeram_256x128", True)
+    width, height = size("fakeram_256x128")
+    pair_channel = int(PAIR_CHANNEL * dbu)
     right = core.xMax() - east_width - east_channel
-    per_row = (len(regions) + 1) // 2
-    for index, inst in enumerate(regions):
-        row, column = divmod(index, per_row)
-        row_from_top = 1 - row if len(regions) > per_row else 0
-        x = right - (per_row - column) * width - (per_row - 1 - column) * gap
-        y = core.yMax() - height - row_from_top * (height + row_channel)
-        place(inst, x, y, "R90")
+    y = core.yMax() - height
+    for pair in reversed(range((len(regions) + 1) // 2)):
+        members = regions[2 * pair:2 * pair + 2]
+        for index, inst in reversed(list(enumerate(members))):
+            right -= width
+            place(inst, right, y, "MY" if index == 0 else "R0")
+            right -= pair_channel if index == 1 else gap
     lines.append("")
 
     # Place the line buffer on the west edge near the sample input, mirrored

@@ -6,7 +6,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell rails and the M8/M9 mesh
+# Standard-cell rails and the M9 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,15 +19,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 
 # Join the SRAM pins to the mesh
-# The SRAM supply pins are M4 bars along the macro's width. Turned macros
-# have them upright and meet the M8 straps, the others meet M9.
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_stripe -grid turned_macros -layer M8 -width 1.0 -pitch 8.0 -offset 2.0
-add_pdn_connect -grid turned_macros -layers {M4 M8} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid turned_macros -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch {0.114 0.114}
-
+# Every SRAM stands upright, so its M4 supply bars run east to west under the
+# M9 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}

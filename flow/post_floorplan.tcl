@@ -3,8 +3,7 @@
 source $::env(PROJECT_DIR)/flow/scan_swap.tcl
 
 # Take unused SRAM outputs off their nets. Synthesis keeps a net on every
-# macro output, and the router wants an access point on each connected pin,
-# which rd_out[0] of a turned macro doesn't have.
+# macro output, and the router would look for an access point on each.
 set block [ord::get_db_block]
 set freed 0
 foreach inst [$block getInsts] {

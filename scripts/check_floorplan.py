@@ -19,10 +19,10 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 
 ORIENTATIONS = {
-    "fakeram_256x128": "R90",
-    "fakeregfile_128x64": "MY",
-    "fakeram_256x64": "R0",
-    "fakeregfile_64x64": "R0",
+    "fakeram_256x128": {"MY", "R0"},
+    "fakeregfile_128x64": {"MY"},
+    "fakeram_256x64": {"R0"},
+    "fakeregfile_64x64": {"R0"},
 }
 
 failures = []
@@ -84,8 +84,8 @@ def main():
     for inst in macros:
         master_name = inst.getMaster().getName()
         expected = ORIENTATIONS.get(master_name)
-        check(inst.getOrient() == expected,
-              f"{inst.getName()} ({master_name}) is {inst.getOrient()}, {expected} expected")
+        check(inst.getOrient() in expected,
+              f"{inst.getName()} ({master_name}) is {inst.getOrient()}, {' or '.join(sorted(expected))} expected")
     def inside_keep_out(box):
         return any(box.xMin() < macro.getBBox().xMax() + halo_x and
                    macro.getBBox().xMin() - halo_x < box.xMax() and

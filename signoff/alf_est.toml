@@ -1,6 +1,9 @@
 include = "signoff/alf_est.limits.toml"
 design = "design.json"
 
+# A flat block of about 120,000 cells with 19,000 flip-flops
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/alf_est/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/alf_est/base/6_final.odb"
@@ -34,7 +37,7 @@ sdc = ["constraints/alf_est_shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched after synthesis"
+reason = "Scan flip-flops are swapped in after the floorplan and stitched after the clock tree"
 
 # Resets and register crossings
 [[crossing]]
@@ -79,9 +82,9 @@ reason = "Status snapshot, held with its request and taken on cfg_clk only under
 [[allow]]
 what = "constant_output"
 names = ["scan_out"]
-reason = "The chains are stitched after placement, and until then the RTL ties the scan outputs low"
+reason = "The chains are stitched after the clock tree, and until then the RTL ties the scan outputs low"
 
 [[allow]]
 what = "unread_input"
 names = ["scan_in"]
-reason = "The chains are stitched after placement, and until then no flip-flop reads the scan inputs"
+reason = "The chains are stitched after the clock tree, and until then no flip-flop reads the scan inputs"
