@@ -517,3 +517,16 @@ carries a 5% derate, and the SRAMs, whose views have one corner only, carry
 maximum delay of one ``clk`` period that ignores clock latency, with hold
 removed. The crossing data is held stable by the four-phase handshake, so
 this bound only keeps the data ahead of the synchronized request.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a68e8ca, whose RTL equals that of the trial
+netlist (commit 3c2bde8). The pin order in ``doc/pin_order.rst`` is frozen
+with it: ``flow/floorplan.py`` places the ports in that order, and
+``scripts/check_floorplan.py`` holds each group to its edge and layers.
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message, and passes the bench, coverage
+and mutants before it lands. A change that moves or adds a port also
+changes ``doc/pin_order.rst`` and is handed to the top level with it.

@@ -37,7 +37,7 @@ ORFS_BACKEND = $(ORFS) NUM_CORES=$(FLOW_BACKEND_CORES) SET_RC_TCL=$(ROOT)/flow/s
 # during a run never starts a synthesis with their cell list
 FLOW_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_synth.odb -o $(FLOW_RESULTS)/1_synth.sdc
 
-.PHONY: synth floorplan place place-gp check-place place-timing cts grt route finish
+.PHONY: synth floorplan place place-gp check-place place-timing cts grt route finish pin-order
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" synth
@@ -91,3 +91,8 @@ route: grt
 # Fill, final database, GDS and the flow's own reports
 finish: route
 	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+
+# Frozen pin order, from the floorplan
+pin-order: floorplan
+	openroad -python -no_splash -exit $(ROOT)/scripts/pin_order.py \
+	  $(FLOW_RESULTS)/2_floorplan.odb $(ROOT)/doc/pin_order.rst
