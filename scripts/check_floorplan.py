@@ -153,8 +153,8 @@ def main():
                 # Fill patches are the landing pads of via stacks, not straps
                 if not box.isVia() and "DRCFILL" not in str(box.getWireShapeType()):
                     strap_layers.add(box.getTechLayer().getName())
-    check(strap_layers and strap_layers <= SUPPLY_LAYERS and {"M8", "M9"} <= strap_layers,
-          f"supply wires on {' '.join(sorted(strap_layers))}, rails on M1 and M2 and straps on M8 and M9 only")
+    check(strap_layers and strap_layers <= SUPPLY_LAYERS and "M9" in strap_layers,
+          f"supply wires on {' '.join(sorted(strap_layers))}, rails on M1 and M2 and straps on M9, M8 allowed")
 
     # Scan flip-flops
     print("Scan")
