@@ -28,7 +28,18 @@ proc ::leaf_is_free_clk {net} {
   return 0
 }
 
-set leaves {}
+# Nets one level above the leaves: each feeds the buffers that drive the
+# leaf nets of ungated flip-flops
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set upper_nets [dict create]
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     continue
@@ -44,37 +55,66 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {$clocks_flops && [::leaf_is_free_clk $output]} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list [[$inst findITerm A] getNet] $x $y]
+  if {!$clocks_flops || ![::leaf_is_free_clk $output]} {
+    continue
+  }
+  set feeder [::net_driver [[$inst findITerm A] getNet]]
+  if {$feeder eq "" || [$feeder findITerm A] eq "NULL"} {
+    continue
+  }
+  set upper [[$feeder findITerm A] getNet]
+  set driver [::net_driver $upper]
+  if {$driver ne ""} {
+    dict set upper_nets [$upper getName] [concat [list $upper] [$driver getLocation]]
   }
 }
-if {[llength $leaves] == 0} {
-  utl::error FLW 731 "No leaf net of the clk tree found."
+if {[dict size $upper_nets] == 0} {
+  utl::error FLW 731 "No net above the leaves of the clk tree found."
 }
 
-# Hang each SRAM clock pin on the net that feeds the nearest leaf buffer.
-# The SRAM inputs need 50 ps of hold, so the SRAM takes its clock one buffer
-# ahead of the flip-flops that drive it.
+# Give each SRAM a clock buffer of its own, placed at the driver of the
+# nearest net above the leaves. The SRAM then takes its clock about one
+# buffer ahead of the flip-flops around it, which leaves room for its 50 ps
+# input hold time, and the long wire to its pin loads no net of the tree: in
+# F1, with the SRAMs hung on the tree's nets directly, one leaf reached
+# 92 ps of delay and its shift paths 72 ps of hold to mend.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_pins [dict create]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box [$iterm getBBox]
+  dict lappend sram_pins $inst_name $pin_name
+}
+set index 0
+foreach inst_name [dict keys $sram_pins] {
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex [dict get $sram_pins $inst_name] 0]] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
+  dict for {name entry} $upper_nets {
+    lassign $entry net x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $entry
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 732 "$inst_name/$pin_name on [$best getName], whose leaf buffer is [expr {$best_distance / 1000.0}] um away."
+  lassign $best net x y
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set clock_net [odb::dbNet_create $block "sram_clock_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin_name [dict get $sram_pins $inst_name] {
+    [$inst findITerm $pin_name] connect $clock_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 732 "$inst_name clocked by sram_clock_buffer_$index from [$net getName], [expr {$best_distance / 1000.0}] um from its pin."
+  incr index
 }
+global_connect
 
 # Stitch the scan chains, now that the clock leaves are known
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -6,9 +6,11 @@ FLOW_VARIANT ?= base
 FLOW_DESIGN  ?= alf_est
 FLOW_CORES    = 8
 
-# The clock tree, routing and final stages run on 10 threads, pinned, since
-# detailed routing differs with the thread count
+# The clock tree, global route and final stages run on 10 threads, detailed
+# routing on 12, each pinned, since the router's result differs with the
+# thread count
 FLOW_BACKEND_CORES = 10
+FLOW_ROUTE_CORES   = 12
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/$(FLOW_VARIANT)
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/$(FLOW_DESIGN)/$(FLOW_VARIANT)
@@ -86,7 +88,7 @@ grt: cts
 	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" grt
 
 route: grt
-	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+	$(ORFS_BACKEND) NUM_CORES=$(FLOW_ROUTE_CORES) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
 
 # Fill, final database, GDS and the flow's own reports
 finish: route
