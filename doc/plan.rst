@@ -438,10 +438,11 @@ in place of the platform's 51 ohm/um, because the tree routes on M4 to M7.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 so that the builder puts them on no macro tree of their own
-(``flow/pre_cts.tcl``). After the tree, each is hung on the net that feeds the
-nearest ungated leaf buffer (``flow/post_cts.tcl``). The SRAM is then clocked
+(``flow/pre_cts.tcl``). After the tree, each SRAM gets a ``BUFx8`` of its own,
+placed at the driver of the nearest ungated net one level above the leaves
+and fed from that net (``flow/post_cts.tcl``). The SRAM is then clocked about
 one buffer ahead of the registers around it, which leaves room for its 50 ps
-input hold time. The constraints are then read again, so that the port
+input hold time, and the wire to its pin loads no net of the tree. The constraints are then read again, so that the port
 budgets count from the mean arrival of the built tree, and setup and hold
 are repaired with 10 ps and 15 ps of margin at both corners. The flow leaves
 ``scan_en`` free during repair, so that the shift paths into ``SI`` are

@@ -22,6 +22,13 @@ took about 14 minutes in Icarus Verilog.
   chain 5: 1260 flip-flops, 203 bits checked, 102 wrong
   SCAN SHIFT FAIL
 
+The same script passed on the netlist written from F2's clock tree database,
+whose chains were stitched after the tree::
+
+  scan_shift: 19081 scan flip-flops in 16 chains: [1260, 1260, 1261, 1260, 1261, 1260, 1260, 1261, 1260, 1261, 1261, 1260, 1261, 1262, 1261, 172]
+  chain 15: 172 flip-flops, 1291 bits checked, 0 wrong
+  SCAN SHIFT PASS
+
 Utilization and SLVT share
 --------------------------
 

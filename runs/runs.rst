@@ -3,8 +3,12 @@ Runs
 
 Each row is one flow run of the whole design. Slack is at the SS corner
 (setup) and the FF corner (hold), from the flow's own timing after the
-stage reached, with placement parasitics. A record of each run that decided
-something follows the table.
+stage reached, with placement parasitics up to the clock tree and global
+routing parasitics after it. A record of each run that decided something
+follows the table: ``p1_first_placement.rst``, ``p2_eighteen_lanes.rst``,
+``p3_placement_met.rst``, ``c1_clock_tree_and_pin_access.rst`` and
+``f1_first_full_pass.rst``. ``own_checks.rst`` shows the project's own
+checks failing on bad inputs.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +50,48 @@ something follows the table.
      - not routed
      - not routed
      - 108,561 / 15,938 um2
+   * - C1
+     - 3c2bde8 RTL, e6ff560 flow (stitch before the tree)
+     - global route, stopped at pin access (DRT-0073)
+     - +9.0
+     - 0
+     - -52.2
+     - not reached
+     - not routed
+     - 123,297 instances, 12,038 hold buffers
+   * - C2
+     - 3c2bde8 RTL, e6ff560 flow
+     - clock tree
+     - +10.3
+     - 0
+     - +14.0
+     - not reached
+     - not routed
+     - 6,151 hold buffers
+   * - C3
+     - 4591339 RTL (reverted), e6ff560 flow
+     - clock tree
+     - +10.1
+     - 0
+     - +14.7
+     - not reached
+     - not routed
+     - 5,255 hold buffers
+   * - F1
+     - a68e8ca RTL, f501c92 flow
+     - clock tree; scratch global route
+     - +9.9
+     - 0
+     - -71.8
+     - 0 after 3 extra iterations (scratch)
+     - not routed
+     - 110,309 synthesized cells, 54.00% placed
+   * - F2
+     - a68e8ca RTL, de15db6 flow
+     - clock tree; global route started
+     - +9.8
+     - 0
+     - +8.0
+     - not finished
+     - not routed
+     - 114,804 cells after the tree, 7,761 hold buffers
