@@ -116,4 +116,8 @@ Open:
 - the testbench's 12 runs take about 80 to 120 s, over the 40 s that keeps
   gate simulation and mutants short, because every decision pass is about
   150,000 cycles;
-- the design is about twice its cell estimate (see above).
+- the design is about twice its cell estimate (see above);
+- 28 input bits are read by no cell (`smp_data[47:46]` and 26 bits of
+  `sti_tdata`, reported by repair in F2's global routing as one-pin nets);
+  the sign-off structure check will judge them, and they need either a
+  reason from the interface specification under `[[allow]]` or a change.
