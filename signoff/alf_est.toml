@@ -78,13 +78,27 @@ scheme = "qualified"
 from = ["u_regs.status_snapshot_word", "u_regs.status_snapshot_solves"]
 reason = "Status snapshot, held with its request and taken on cfg_clk only under the synchronized request"
 
-# Scan ports before stitching
+# Output bits that the interface fixes
 [[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "The chains are stitched after the clock tree, and until then the RTL ties the scan outputs low"
+names = ["sto_tdata[126]", "sto_tdata[127]"]
+reason = "ALF estimator interface, Statistics beats: bits 127:126 of every beat are 0"
+
+# Input bits that carry no information by the interface specification
+[[allow]]
+what = "unread_input"
+names = ["smp_data[46]", "smp_data[47]"]
+reason = "ALF estimator interface, Sample beat: bits 47:46 are reserved and must be 0"
 
 [[allow]]
 what = "unread_input"
-names = ["scan_in"]
-reason = "The chains are stitched after the clock tree, and until then no flip-flop reads the scan inputs"
+names = ["sti_tdata[34]", "sti_tdata[35]", "sti_tdata[36]", "sti_tdata[37]", "sti_tdata[38]", "sti_tdata[39]", "sti_tdata[40]", "sti_tdata[41]",
+  "sti_tdata[76]", "sti_tdata[77]", "sti_tdata[78]", "sti_tdata[79]", "sti_tdata[80]", "sti_tdata[81]", "sti_tdata[82]", "sti_tdata[83]",
+  "sti_tdata[118]", "sti_tdata[119]", "sti_tdata[120]", "sti_tdata[121]", "sti_tdata[122]", "sti_tdata[123]", "sti_tdata[124]", "sti_tdata[125]",
+  "sti_tdata[126]", "sti_tdata[127]"]
+reason = "ALF estimator interface, Statistics beats: the DMA returns the beats of sto_tdata, whose bits 127:126 are 0, and each term is a block sum that fits 34 bits (ALF estimator specification, Filter and terms), so bits 41:34, 83:76 and 125:118 are 0 as sent"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "ALF estimator interface, Registers: no writable register has a field in bits 31:16, so writes ignore them"
