@@ -127,6 +127,12 @@ read_sdc $::env(CONSTRAINTS_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Buffer the scan enable. It reaches every scan flip-flop (19,223 pins in
+# F2), and the repair at placement left it unbuffered, because the func
+# constraints hold it at 0 there. With the case analysis lifted, repair
+# gives it a buffer tree for the Liberty slew and capacitance limits.
+repair_design_helper
+
 # Repair setup and hold, then legalize the repair buffers
 repair_timing_helper
 detailed_placement
