@@ -47,18 +47,6 @@ modes = ["func"]
 reason = "Asynchronous reset pins, each synchronized by two flip-flops of its own clock in alf_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so during shift the pins reach the flip-flops directly and the tester holds them"
-
-[[crossing]]
-scheme = "other"
-from = ["smp_valid", "smp_data", "sto_tready", "sti_tvalid", "sti_tdata", "sti_tlast", "flt_ready", "reg_req", "reg_we", "reg_addr", "reg_wdata"]
-modes = ["shift"]
-reason = "During shift the tester holds the functional inputs, and scan_en keeps them out of every flip-flop"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.config_req", "u_regs.status_ack"]
 reason = "Configuration request and status acknowledge of the four-phase handshakes, into alf_sync on clk"
