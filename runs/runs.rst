@@ -6,8 +6,8 @@ Each row is one flow run of the whole design. Slack is at the SS corner
 stage reached, with placement parasitics up to the clock tree and global
 routing parasitics after it. A record of each run that decided something
 follows the table: ``p1_first_placement.rst``, ``p2_eighteen_lanes.rst``,
-``p3_placement_met.rst``, ``c1_clock_tree_and_pin_access.rst`` and
-``f1_first_full_pass.rst``. ``own_checks.rst`` shows the project's own
+``p3_placement_met.rst``, ``c1_clock_tree_and_pin_access.rst``, ``f1_first_full_pass.rst`` and
+``f3_routed_pass.rst``. ``own_checks.rst`` shows the project's own
 checks failing on bad inputs.
 
 .. list-table::
@@ -95,3 +95,12 @@ checks failing on bad inputs.
      - not finished
      - not routed
      - 114,804 cells after the tree, 7,761 hold buffers
+   * - F3
+     - a68e8ca RTL, b04cdf3 flow (clean checkout)
+     - global route; detailed route stopped in its second iteration
+     - +2.3 (global route)
+     - 0
+     - +9.3 (global route)
+     - 0 after 6 extra iterations
+     - 49,782 after the first iteration
+     - 122,388 instances after global route, 54.02% placed

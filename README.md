@@ -19,15 +19,18 @@ the runs that cover them are in `doc/design_review.rst`. Run records are in
 
 ## Status
 
-The first full pass is under way. The RTL is frozen (see the plan's RTL
-freeze section) and the pin order is frozen in `doc/pin_order.rst`. The
-design is placed, its scan chains are stitched and its clock tree is built
-and repaired; global routing was the last stage started. It is **not signed
-off**: detailed routing, GDS and the complete sign-off run in both modes
-are still open. The testbench figures come from commit 3c2bde8, whose RTL
-is the frozen one (runs under `signoff run --only design,bench,coverage,mutants`);
-the layout figures come from run F2 (commit de15db6), recorded in
-`runs/f1_first_full_pass.rst`.
+The first full pass is under way and the design is **not signed off**. The
+RTL is frozen (see the plan's RTL freeze section) and the pin order is
+frozen in `doc/pin_order.rst`. Run F3 (flow of commit b04cdf3, built from
+a clean checkout with `make signoff`) placed the design, stitched its scan
+chains, built and repaired the clock tree and routed it globally with no
+overflow; its detailed routing was stopped in its second iteration when the
+work stopped, so there is no GDS and no complete `signoff run` yet. The
+testbench figures come from commit 3c2bde8, whose RTL is the frozen one
+(runs under `signoff run --only design,bench,coverage,mutants`); the
+layout figures come from F3, recorded in `runs/f3_routed_pass.rst`, with
+earlier runs in `runs/runs.rst`. Flow timing figures are the flow's own
+estimates, with the SRAMs' typical views only at every corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,15 +40,17 @@ the layout figures come from run F2 (commit de15db6), recorded in
 | Testbench | every run passes | 12 of 12 | sign-off `bench` |
 | Line and branch coverage | 90% | passed | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off `mutants` |
-| Setup at SS, 909 ps, after the clock tree | 0 ps | +9.8 ps (flow estimate, placement parasitics) | F2 |
-| Hold at FF, after the clock tree and repair | 0 ps | +8.0 ps (flow estimate, SS and FF) | F2 |
-| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,260 to 1,262 flip-flops, one of 172 | F2 |
-| Clock-pin slew at TT | 60 ps | 36.8 ps (C3, placement parasitics) | C3 |
-| Standard cells | about 50,000 (estimate) | 110,309 after synthesis, 114,804 after the tree | F2 |
-| SLVT share of cells | 28% | 0.40% after the tree | F2 |
-| Utilization | 54% | 54.00% placed | F2 |
-| Die | 1.5:1, long side south | 256.77 x 171.18 um | F2 |
-| Routed timing, static IR drop, DRC, LVS | | not run yet | |
+| Setup at SS, 909 ps | 0 ps | +8.9 ps after the tree, +2.3 ps after global routing (flow estimates) | F3 |
+| Hold at FF | 0 ps | +10.9 ps after the tree, +9.3 ps after global routing (flow estimates, SS and FF) | F3 |
+| Global-route overflow | 0 | 0, after 6 extra iterations | F3 |
+| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,260 to 1,262 flip-flops, one of 172 | F3 |
+| Clock-pin slew at TT | 60 ps | 36.8 ps (C3, placement parasitics); not measured on F3 | C3 |
+| Standard cells | about 50,000 (estimate); sign-off allows 150,000 synthesized | 110,309 after synthesis, 122,381 after global routing | F3 |
+| SLVT share of cells | 28% | 0.40% after the tree (F2); routed design not reached | F2 |
+| Utilization | 54% | 54.02% placed (`make check-targets`) | F3 |
+| Die | 1.5:1, long side south | 256.77 x 171.18 um | F3 |
+| Static IR drop | 3% per rail | not run (needs the routed design) | |
+| Routed timing, DRC, LVS, antenna | | not run (detailed routing not finished) | |
 
 The lane count is 18, the low end of the accepted range, because the first
 synthesis at 27 lanes gave 137,000 cells. The block is still about twice
@@ -70,7 +75,7 @@ make ci
 
 It runs the reference model's self-tests, checks that the generated cases
 match their generator, runs the four-state check, runs `signoff run
---only lock,design,bench,mutants`, takes the design through global
+--only lock,design,bench,coverage,mutants`, takes the design through global
 placement with the placement and floorplan checks, and runs the early
 sign-off on the placed database.
 
@@ -90,26 +95,42 @@ unit-solver`, `make model-test`, `make cases`.
 
 Closed: the specification, reference model and generated cases, the RTL
 of every unit (frozen), the testbench and four-state check, constraints for
-both modes, the frozen pin order, and the flow through the clock tree with
-scan chains stitched and setup and hold repaired.
+both modes, the frozen pin order, and the flow through global routing with
+scan chains stitched, the scan enable buffered, and setup and hold
+repaired.
 
 Open:
 
 - detailed routing, fill, GDS and the complete `signoff run` in both
-  modes at SS and FF, with IR drop, DRC and LVS; `make signoff` has not yet
-  been run from a clean checkout, and no `signoff/pending` list exists
-  until that run gives its failures;
-- global routing needed extra iterations to remove overflow in F1; its
-  result is recorded in `runs/f1_first_full_pass.rst`;
-- gate-level simulation, equivalence and crossing checks, which need the
-  final netlist;
+  modes at SS and FF, with IR drop, DRC and LVS, and `make signoff` from a
+  clean checkout to its end. F3's detailed routing left 49,782 violations
+  after its first iteration (47 minutes), nearly all on M2 and M3, while
+  M5 to M7 carried little wire, and took all 47 GB of the machine's memory
+  in its second. Global-route layer adjustments that push wire off M2 and
+  M3 (set before global routing, judged there) are the next step;
+- no `signoff/pending` list exists until the complete run gives its
+  failures;
+- the sign-off `rtl` check, run on F3's global-route database, failed:
+  1,966 of 18,975 registers' next states and 12 SRAM address inputs differ
+  from the RTL, with 277 RTL and 282 netlist registers left without a
+  partner, mostly bits of unpacked arrays that carry the same names on
+  both sides (`u_merge.u_group_sum.queue`, `u_solver.write_addr`,
+  `u_window.center_taps`, `u_window.stream_pointer`) and the recoded
+  `u_merge.state`. Synthesis names such an array's flip-flops as bits of
+  wider words (`write_addr[0][0]` to `[0][53]` for the RTL's
+  `write_addr[1][0]` to `[9][5]`), which points to registers that the
+  check could not pair; `equiv` (routed netlist against the synthesized
+  one) passed. A functional difference is not ruled out until gate
+  simulation of the netlists finishes or a synthesis that keeps each
+  element's name passes the check;
 - the scan shift simulation has passed on a netlist stitched by location
-  and on the netlist after the tree (`runs/own_checks.rst`), not yet on the
+  and on the netlist after F2's tree (`runs/own_checks.rst`), not yet on a
   routed one;
-- the clock tree needs 7,761 hold buffers, most of them on shift paths
-  where neighbouring flip-flops sit on different clock leaves;
-- the power grid has M9 straps only (M8 carries via stacks), so the static
-  IR drop against 3% is still to be shown;
+- the clock tree needs 7,446 hold buffers (F3), most of them on shift
+  paths where neighbouring flip-flops sit on different clock leaves;
+- the scan enable takes 1,863 buffers (F3);
+- the SDC sets no slew limit on clock paths, so no own clock-slew check
+  is needed; clock-pin slew is judged by the sign-off `clocks` check;
 - four mutants survive the top-level testbench: three change solver costs
   by a few units and are caught only by the solver's unit bench, and one
   counter bit of the region walk is unreachable with legal picture sizes;
@@ -117,7 +138,12 @@ Open:
   gate simulation and mutants short, because every decision pass is about
   150,000 cycles;
 - the design is about twice its cell estimate (see above);
-- 28 input bits are read by no cell (`smp_data[47:46]` and 26 bits of
-  `sti_tdata`, reported by repair in F2's global routing as one-pin nets);
-  the sign-off structure check will judge them, and they need either a
-  reason from the interface specification under `[[allow]]` or a change.
+- the synthesized cell count of the same RTL rose from 108,202 (P3) to
+  110,309 (F1 and F3); the cause was not traced.
+
+Input bits that the interface fixes (44 unread input bits: `smp_data[47:46]`,
+the bits of `sti_tdata` above each 34-bit block sum, `reg_wdata[31:16]`;
+and the constant outputs `sto_tdata[127:126]`) are listed under
+`[[allow]]` in `signoff/alf_est.toml` with their reasons from the interface
+specification; the structure check passed with them on F3's global-route
+database.
