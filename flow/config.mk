@@ -105,6 +105,7 @@ export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10
 
 # Routing layers
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7

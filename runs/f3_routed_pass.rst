@@ -203,3 +203,56 @@ The router's memory rose from 28 GB early in the first iteration to 47 GB in
 the second, the whole of the machine's memory. The main build's own router
 had been stopped before, so that only one router ran, and the sign-off
 checks above were stopped to leave it room.
+
+Global-route layer adjustments
+------------------------------
+
+With the router's violations on M2 and M3 and little wire above M4, scratch
+global routes of F3's clock-tree database (``pin_access``, then
+``global_route -allow_congestion``, four threads) compared per-layer
+adjustments with the platform's 0.25 on every layer. Demand is in the
+router's track units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment M2 / M3 / M4 / M5 to M7
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Extra iterations
+     - Wirelength (um)
+   * - 0.25 / 0.25 / 0.25 / 0.25 (F3's flow)
+     - 367,996
+     - 407,682
+     - 181,778
+     - 65,642
+     - 92,301
+     - 1,787
+     - 6
+     - 853,699
+   * - D: 0.5 / 0.4 / 0.15 / 0.15
+     - 275,643
+     - 344,053
+     - 268,407
+     - 127,112
+     - 97,428
+     - 2,832
+     - 4
+     - 853,964
+   * - E: 0.6 / 0.5 / 0.3 / 0.15
+     - 224,462
+     - 323,908
+     - 301,240
+     - 154,459
+     - 113,768
+     - 4,588
+     - 4
+     - 860,058
+
+Both ended with no overflow. ``flow/pre_global_route.tcl`` now sets E's
+values before global routing, where the placer does not read them. Whether
+they shorten detailed routing is judged in the next routed run.
