@@ -147,8 +147,10 @@ not the complete sign-off:
    * - rtl
      - **fail**, 4 of 6 items, 2,574 s (see below)
    * - gatesim
-     - not finished: stopped when the router's memory reached the
-       machine's limit
+     - pass, 24 of 24 items, 2,967 s (every bench run from four start
+       states on the synthesized and on the global-route netlist; a first
+       attempt was stopped when the router's memory reached the machine's
+       limit, and this run was made after the router was stopped)
 
 The rtl check failed on two items::
 
@@ -174,9 +176,9 @@ next states, 1,260 of them in ``u_window.g_stream.u_stream.g_word.word``,
 read such registers. The equivalence of the routed netlist with the
 synthesized one passed, so the difference lies between the RTL and the
 synthesized netlist. The naming points to registers that the check could
-not pair rather than to a functional difference, but that is not shown:
-gate-level simulation of the netlists (the sign-off gatesim check) did not
-finish, and no synthesis that keeps each element's name has been run.
+not pair rather than to a functional difference, and gate-level simulation
+of both netlists passed every bench run, but that does not prove it: no
+synthesis that keeps each element's name has been run through the check.
 
 Detailed routing
 ----------------
@@ -256,3 +258,47 @@ router's track units:
 Both ended with no overflow. ``flow/pre_global_route.tcl`` now sets E's
 values before global routing, where the placer does not read them. Whether
 they shorten detailed routing is judged in the next routed run.
+
+F4: global routing with the new adjustments
+-------------------------------------------
+
+F4 ran the flow's global-route stage of commit 8fdf762 on the main build's
+clock-tree database (the same as F3's), with the repair steps of the
+stage. It ended with no overflow after four extra iterations, and better
+timing than F3's global route, since more of the long wire now lies on
+the upper layers::
+
+  M2              445479        232318           52.15%             0 /  0 /  0
+  M3              777707        338634           43.54%             0 /  0 /  0
+  M4              881492        294864           33.45%             0 /  0 /  0
+  M5             1097778        142106           12.94%             0 /  0 /  0
+  M6              906306        111006           12.25%             0 /  0 /  0
+  M7              839860          4239            0.50%             0 /  0 /  0
+  Total          4948622       1123167           22.70%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 861551 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after global routing and repair (flow estimate)
+     - F3
+     - F4
+   * - Setup WNS at SS (ps)
+     - +2.33
+     - +9.26
+   * - Hold worst, SS and FF (ps)
+     - +9.34
+     - +14.03
+   * - TNS setup / hold (ps)
+     - 0 / 0
+     - 0 / 0
+   * - Buffers added by the stage, setup / hold
+     - 67 / 635
+     - 59 / 462
+   * - Instances
+     - 122,388
+     - 122,204
+
+F4's detailed routing was not started in this pass. The layout picture
+(``layout.png``, placement density with the SRAMs) is of F4's global-route
+database, drawn by ``scripts/layout_image.tcl``.

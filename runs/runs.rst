@@ -104,3 +104,12 @@ checks failing on bad inputs.
      - 0 after 6 extra iterations
      - 49,782 after the first iteration
      - 122,388 instances after global route, 54.02% placed
+   * - F4
+     - a68e8ca RTL, 8fdf762 flow (F3's clock-tree database)
+     - global route
+     - +9.3
+     - 0
+     - +14.0
+     - 0 after 4 extra iterations
+     - not routed
+     - 122,204 instances after global route

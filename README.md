@@ -9,7 +9,7 @@ programming, solves one filter a group in 48-bit fixed point, and decides
 the per-CTU on/off flags. It is one flat block on ASAP7 at 1.1 GHz with 7
 SRAM macros.
 
-![layout after the clock tree](runs/layout.png)
+![layout after global routing (F4)](runs/layout.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, units,
 memories, frame timeline, clocks and test) and `doc/interface.rst` (ports,
@@ -24,11 +24,14 @@ RTL is frozen (see the plan's RTL freeze section) and the pin order is
 frozen in `doc/pin_order.rst`. Run F3 (flow of commit b04cdf3, built from
 a clean checkout with `make signoff`) placed the design, stitched its scan
 chains, built and repaired the clock tree and routed it globally with no
-overflow; its detailed routing was stopped in its second iteration when the
-work stopped, so there is no GDS and no complete `signoff run` yet. The
+overflow; its detailed routing left 49,782 violations on M2 and M3 after
+its first iteration and was stopped in its second, so there is no GDS and
+no complete `signoff run` yet. Run F4 (commit 8fdf762) then routed F3's
+clock-tree database globally again with M2 and M3 derated more, which moved
+wire to M4 to M7; its detailed routing is the next step. The
 testbench figures come from commit 3c2bde8, whose RTL is the frozen one
 (runs under `signoff run --only design,bench,coverage,mutants`); the
-layout figures come from F3, recorded in `runs/f3_routed_pass.rst`, with
+layout figures come from F3 and F4, recorded in `runs/f3_routed_pass.rst`, with
 earlier runs in `runs/runs.rst`. Flow timing figures are the flow's own
 estimates, with the SRAMs' typical views only at every corner.
 
@@ -40,12 +43,12 @@ estimates, with the SRAMs' typical views only at every corner.
 | Testbench | every run passes | 12 of 12 | sign-off `bench` |
 | Line and branch coverage | 90% | passed | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off `mutants` |
-| Setup at SS, 909 ps | 0 ps | +8.9 ps after the tree, +2.3 ps after global routing (flow estimates) | F3 |
-| Hold at FF | 0 ps | +10.9 ps after the tree, +9.3 ps after global routing (flow estimates, SS and FF) | F3 |
-| Global-route overflow | 0 | 0, after 6 extra iterations | F3 |
+| Setup at SS, 909 ps | 0 ps | +8.9 ps after the tree (F3), +9.3 ps after global routing (F4); flow estimates | F3, F4 |
+| Hold at FF | 0 ps | +10.9 ps after the tree (F3), +14.0 ps after global routing (F4); flow estimates, SS and FF | F3, F4 |
+| Global-route overflow | 0 | 0, after 4 extra iterations | F4 |
 | Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,260 to 1,262 flip-flops, one of 172 | F3 |
 | Clock-pin slew at TT | 60 ps | 36.8 ps (C3, placement parasitics); not measured on F3 | C3 |
-| Standard cells | about 50,000 (estimate); sign-off allows 150,000 synthesized | 110,309 after synthesis, 122,381 after global routing | F3 |
+| Standard cells | about 50,000 (estimate); sign-off allows 150,000 synthesized | 110,309 after synthesis (sign-off `size` passed), 122,197 after global routing | F3, F4 |
 | SLVT share of cells | 28% | 0.40% after the tree (F2); routed design not reached | F2 |
 | Utilization | 54% | 54.02% placed (`make check-targets`) | F3 |
 | Die | 1.5:1, long side south | 256.77 x 171.18 um | F3 |
@@ -106,8 +109,9 @@ Open:
   clean checkout to its end. F3's detailed routing left 49,782 violations
   after its first iteration (47 minutes), nearly all on M2 and M3, while
   M5 to M7 carried little wire, and took all 47 GB of the machine's memory
-  in its second. Global-route layer adjustments that push wire off M2 and
-  M3 (set before global routing, judged there) are the next step;
+  in its second. F4's layer adjustments cut the global-route demand on M2
+  by 37% and on M3 by 17%; whether that shortens detailed routing and
+  lowers its memory is not yet known;
 - no `signoff/pending` list exists until the complete run gives its
   failures;
 - the sign-off `rtl` check, run on F3's global-route database, failed:
@@ -120,9 +124,10 @@ Open:
   wider words (`write_addr[0][0]` to `[0][53]` for the RTL's
   `write_addr[1][0]` to `[9][5]`), which points to registers that the
   check could not pair; `equiv` (routed netlist against the synthesized
-  one) passed. A functional difference is not ruled out until gate
-  simulation of the netlists finishes or a synthesis that keeps each
-  element's name passes the check;
+  one) passed, and gate simulation of the synthesized and global-route
+  netlists passed every bench run (sign-off `gatesim`, 24 of 24). A
+  functional difference is not ruled out until a synthesis that keeps
+  each element's name passes the check;
 - the scan shift simulation has passed on a netlist stitched by location
   and on the netlist after F2's tree (`runs/own_checks.rst`), not yet on a
   routed one;
