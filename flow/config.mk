@@ -42,6 +42,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_CLOCK_PERIOD_IN_PS  = 909
+# Register arrays become flip-flops as soon as the RTL is read, so that each
+# word keeps its RTL name, and two equal registers stay apart
+# (flow/synth_canonicalize.tcl)
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # Floorplan
 # Synthesis at 18 lanes gave 108,202 cells of 14,526 um2 with 18,851
