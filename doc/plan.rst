@@ -509,6 +509,12 @@ Synthesis maps to LVT and RVT only, because the first synthesis with SLVT
 allowed gave 29.3% SLVT cells, over the limit of 28%. The repair steps can
 swap in SLVT cells on failing paths.
 
+Synthesis keeps the RTL's registers and their names, so that the sign-off
+rtl check pairs each flip-flop with its RTL register: register arrays
+become flip-flops as soon as the RTL is read, before Yosys can widen their
+words, and the window former's two equal registers ``lb_read`` and
+``read_valid[0]`` are kept apart (``flow/synth_canonicalize.tcl``).
+
 Constraints
 -----------
 

@@ -6,8 +6,8 @@ Each row is one flow run of the whole design. Slack is at the SS corner
 stage reached, with placement parasitics up to the clock tree and global
 routing parasitics after it. A record of each run that decided something
 follows the table: ``p1_first_placement.rst``, ``p2_eighteen_lanes.rst``,
-``p3_placement_met.rst``, ``c1_clock_tree_and_pin_access.rst``, ``f1_first_full_pass.rst`` and
-``f3_routed_pass.rst``. ``own_checks.rst`` shows the project's own
+``p3_placement_met.rst``, ``c1_clock_tree_and_pin_access.rst``, ``f1_first_full_pass.rst``,
+``f3_routed_pass.rst`` and ``f4_routed_pass.rst`` (F4 and F5). ``own_checks.rst`` shows the project's own
 checks failing on bad inputs.
 
 .. list-table::
@@ -106,10 +106,19 @@ checks failing on bad inputs.
      - 122,388 instances after global route, 54.02% placed
    * - F4
      - a68e8ca RTL, 8fdf762 flow (F3's clock-tree database)
-     - global route
-     - +9.3
+     - detailed route, still iterating when the work stopped
+     - +9.3 (global route)
      - 0
-     - +14.0
+     - +14.0 (global route)
      - 0 after 4 extra iterations
-     - not routed
+     - 40,664 after the first iteration, 65 after the seventh
      - 122,204 instances after global route
+   * - F5
+     - e4d07e8 (clean checkout, ``make grt``)
+     - global route
+     - +1.2
+     - 0
+     - +14.7
+     - 0 after 5 extra iterations
+     - not routed
+     - 107,149 after synthesis, 121,734 instances after global route, 53.67% placed

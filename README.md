@@ -19,21 +19,33 @@ the runs that cover them are in `doc/design_review.rst`. Run records are in
 
 ## Status
 
-The first full pass is under way and the design is **not signed off**. The
+The first full pass is under way and the design is **not signed off**:
+no run has yet reached a routed GDS with a complete `signoff run`. The
 RTL is frozen (see the plan's RTL freeze section) and the pin order is
-frozen in `doc/pin_order.rst`. Run F3 (flow of commit b04cdf3, built from
-a clean checkout with `make signoff`) placed the design, stitched its scan
-chains, built and repaired the clock tree and routed it globally with no
-overflow; its detailed routing left 49,782 violations on M2 and M3 after
-its first iteration and was stopped in its second, so there is no GDS and
-no complete `signoff run` yet. Run F4 (commit 8fdf762) then routed F3's
-clock-tree database globally again with M2 and M3 derated more, which moved
-wire to M4 to M7; its detailed routing is the next step. The
-testbench figures come from commit 3c2bde8, whose RTL is the frozen one
-(runs under `signoff run --only design,bench,coverage,mutants`); the
-layout figures come from F3 and F4, recorded in `runs/f3_routed_pass.rst`, with
-earlier runs in `runs/runs.rst`. Flow timing figures are the flow's own
-estimates, with the SRAMs' typical views only at every corner.
+frozen in `doc/pin_order.rst`.
+
+- Run F4 (flow of 8fdf762 on F3's clock-tree database, main build) is the
+  first to route in detail: its violations fell from 40,664 after the
+  first iteration to 104 after the sixth and 39 after the eighth
+  (`runs/f4_routed_pass.rst`), and it was stopped with the work while
+  still iterating, so it left no routed database. 71 of the 104 lie on M3
+  under the M9 straps, against the via stacks' pads.
+- Commit e4d07e8 changed synthesis so that every flip-flop keeps its RTL
+  register and name (arrays mapped as read, and the equal registers
+  `lb_read` and `read_valid[0]` kept apart). On the synthesized netlist
+  and on the global-route database of run F5, a clean checkout of
+  e4d07e8 built with `make grt`, the sign-off `rtl` check passed, with
+  `structure`, `equiv` and `crossings`. F4's netlist predates the change.
+- F5 stands at global routing; its detailed routing, final database and
+  complete `signoff run` are the next steps (`make signoff` in the same
+  checkout).
+
+The testbench figures come from commit 3c2bde8, whose RTL is the frozen
+one (runs under `signoff run --only design,bench,coverage,mutants`); the
+layout figures come from F3 to F5, recorded in `runs/f3_routed_pass.rst`
+and `runs/f4_routed_pass.rst`, with every run in `runs/runs.rst`. Flow
+timing figures are the flow's own estimates, with the SRAMs' typical views
+only at every corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,17 +55,19 @@ estimates, with the SRAMs' typical views only at every corner.
 | Testbench | every run passes | 12 of 12 | sign-off `bench` |
 | Line and branch coverage | 90% | passed | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off `mutants` |
-| Setup at SS, 909 ps | 0 ps | +8.9 ps after the tree (F3), +9.3 ps after global routing (F4); flow estimates | F3, F4 |
-| Hold at FF | 0 ps | +10.9 ps after the tree (F3), +14.0 ps after global routing (F4); flow estimates, SS and FF | F3, F4 |
-| Global-route overflow | 0 | 0, after 4 extra iterations | F4 |
-| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,260 to 1,262 flip-flops, one of 172 | F3 |
+| Setup at SS, 909 ps | 0 ps | F4: +9.3 ps after global routing; F5: -13.4 ps after the tree, +1.2 ps after global routing; flow estimates | F4, F5 |
+| Hold at FF | 0 ps | F4: +14.0 ps after global routing; F5: +5.3 ps after the tree, +14.7 ps after global routing; flow estimates, SS and FF | F4, F5 |
+| Global-route overflow | 0 | 0, after 4 (F4) and 5 (F5) extra iterations | F4, F5 |
+| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172 | F5 |
 | Clock-pin slew at TT | 60 ps | 36.8 ps (C3, placement parasitics); not measured on F3 | C3 |
-| Standard cells | about 50,000 (estimate); sign-off allows 150,000 synthesized | 110,309 after synthesis (sign-off `size` passed), 122,197 after global routing | F3, F4 |
-| SLVT share of cells | 28% | 0.40% after the tree (F2); routed design not reached | F2 |
-| Utilization | 54% | 54.02% placed (`make check-targets`) | F3 |
+| Standard cells | about 50,000 (estimate); sign-off allows 150,000 synthesized | 107,149 instances after synthesis (flow report, macros included), 121,727 standard cells after global routing | F5 |
+| SLVT share of cells | 28% | 0.62% after global routing (`check_targets.tcl`); routed design not reached | F5 |
+| Utilization | 54% | 53.67% placed (`check_targets.tcl`) | F5 |
 | Die | 1.5:1, long side south | 256.77 x 171.18 um | F3 |
-| Static IR drop | 3% per rail | not run (needs the routed design) | |
-| Routed timing, DRC, LVS, antenna | | not run (detailed routing not finished) | |
+| Static IR drop | 3% per rail | not run by sign-off; own vectorless estimate 5.67% on VDD and 6.62% on VSS at 0.26 W, a hot spot over the multiplier (`scripts/ir_estimate.tcl`, see the F4 record) | F5 |
+| Detailed-route violations | 0 | 40,664 after the first iteration, 39 after the eighth; stopped while still iterating | F4 |
+| Routed timing, LVS, antenna, sign-off rtl on a routed netlist | | not run (no final database yet) | |
+| Sign-off `rtl` | pass | passed on F5's synthesized netlist and global-route database (7 of 7 items, 620 s) | F5 |
 
 The lane count is 18, the low end of the accepted range, because the first
 synthesis at 27 lanes gave 137,000 cells. The block is still about twice
@@ -98,42 +112,51 @@ unit-solver`, `make model-test`, `make cases`.
 
 Closed: the specification, reference model and generated cases, the RTL
 of every unit (frozen), the testbench and four-state check, constraints for
-both modes, the frozen pin order, and the flow through global routing with
+both modes, the frozen pin order, a synthesis whose netlist the sign-off
+`rtl` check pairs with the RTL, and the flow through global routing with
 scan chains stitched, the scan enable buffered, and setup and hold
 repaired.
 
 Open:
 
-- detailed routing, fill, GDS and the complete `signoff run` in both
-  modes at SS and FF, with IR drop, DRC and LVS, and `make signoff` from a
-  clean checkout to its end. F3's detailed routing left 49,782 violations
-  after its first iteration (47 minutes), nearly all on M2 and M3, while
-  M5 to M7 carried little wire, and took all 47 GB of the machine's memory
-  in its second. F4's layer adjustments cut the global-route demand on M2
-  by 37% and on M3 by 17%; whether that shortens detailed routing and
-  lowers its memory is not yet known;
+- detailed routing to no violation, fill, GDS and the complete `signoff
+  run` in both modes at SS and FF, with IR drop, DRC and LVS, and `make
+  signoff` from a clean checkout to its end. F5 (clean checkout of
+  e4d07e8) stands at global routing, and `make signoff` in that checkout
+  goes on from there. F4's detailed routing took eight iterations and
+  about five hours to reach 39 violations, the last ones each 20 to 25
+  minutes on little more than one thread. The router needs about 45 GB of the
+  machine's 48 GB: nothing else that is large may run beside it, or the
+  machine needs swap (F4 ran with a 16 GB swap file);
+- the M9 straps' via stacks leave a 0.5 um pad on M3 at every rail they
+  cross, and most of F4's last violations are M3 shorts and spacing
+  against them. A trial grid with the platform's M5 and M6 straps between
+  the rails and M9 (`flow/trials/pdn_m5_m6.tcl`) raised the M3
+  global-route resource by 9% (`scripts/grid_trial.tcl`); it is not in
+  the flow, since F4's violations kept falling without it;
+- static IR drop: the sign-off `ir` check has not run. An own vectorless
+  estimate on F5's global-route database (input activity 0.1, 275 mW at
+  TT, the SRAMs at their locked powers, fed over the M9 straps) gave
+  5.67% on VDD and 6.62% on VSS, over the 3% limit, in a hot spot over
+  the solver's multiplier, with an average drop of 0.25%. The trial grid
+  above lowered it by a tenth of a point only. The workload, whose power
+  the sign-off check uses, drives the multiplier only while the solver
+  runs; if the drop stays over the limit, the multiplier needs more
+  metal above it;
 - no `signoff/pending` list exists until the complete run gives its
   failures;
-- the sign-off `rtl` check, run on F3's global-route database, failed:
-  1,966 of 18,975 registers' next states and 12 SRAM address inputs differ
-  from the RTL, with 277 RTL and 282 netlist registers left without a
-  partner, mostly bits of unpacked arrays that carry the same names on
-  both sides (`u_merge.u_group_sum.queue`, `u_solver.write_addr`,
-  `u_window.center_taps`, `u_window.stream_pointer`) and the recoded
-  `u_merge.state`. Synthesis names such an array's flip-flops as bits of
-  wider words (`write_addr[0][0]` to `[0][53]` for the RTL's
-  `write_addr[1][0]` to `[9][5]`), which points to registers that the
-  check could not pair; `equiv` (routed netlist against the synthesized
-  one) passed, and gate simulation of the synthesized and global-route
-  netlists passed every bench run (sign-off `gatesim`, 24 of 24). A
-  functional difference is not ruled out until a synthesis that keeps
-  each element's name passes the check;
+- the sign-off `rtl` check: passed on F5's synthesized netlist and
+  global-route database after the synthesis change of e4d07e8; F3's and
+  F4's netlists come from the synthesis before it, on which it failed. It
+  has not yet run on a routed netlist;
 - the scan shift simulation has passed on a netlist stitched by location
   and on the netlist after F2's tree (`runs/own_checks.rst`), not yet on a
   routed one;
-- the clock tree needs 7,446 hold buffers (F3), most of them on shift
+- the clock tree needs 8,212 hold buffers (F5), most of them on shift
   paths where neighbouring flip-flops sit on different clock leaves;
-- the scan enable takes 1,863 buffers (F3);
+- F5's setup after the tree was -13.4 ps (flow estimate) and its repair
+  after global routing left +1.2 ps, against +9.3 ps in F4 on the older
+  netlist; the margin for the change to extracted wires is thin;
 - the SDC sets no slew limit on clock paths, so no own clock-slew check
   is needed; clock-pin slew is judged by the sign-off `clocks` check;
 - four mutants survive the top-level testbench: three change solver costs
@@ -142,13 +165,11 @@ Open:
 - the testbench's 12 runs take about 80 to 120 s, over the 40 s that keeps
   gate simulation and mutants short, because every decision pass is about
   150,000 cycles;
-- the design is about twice its cell estimate (see above);
-- the synthesized cell count of the same RTL rose from 108,202 (P3) to
-  110,309 (F1 and F3); the cause was not traced.
+- the design is about twice its cell estimate (see above).
 
 Input bits that the interface fixes (44 unread input bits: `smp_data[47:46]`,
 the bits of `sti_tdata` above each 34-bit block sum, `reg_wdata[31:16]`;
 and the constant outputs `sto_tdata[127:126]`) are listed under
 `[[allow]]` in `signoff/alf_est.toml` with their reasons from the interface
-specification; the structure check passed with them on F3's global-route
+specification; the structure check passed with them on F5's global-route
 database.
