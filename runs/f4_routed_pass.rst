@@ -49,8 +49,12 @@ Detailed routing
      - 39
      - 24
      - 40.0
+   * - 8
+     - 35
+     - 13
+     - 40.0
 
-From the fifth iteration on, each took 20 to 25 minutes with little
+From the fifth iteration on, each took 13 to 25 minutes with little
 more than one thread busy (the seventh: 27 minutes of processor time in
 24), since only the few regions with violations are routed again. The
 router was still iterating when the work stopped (see the end of this
@@ -72,8 +76,8 @@ strap's centre line: they lie against the pads that the straps' via
 stacks leave on M3 at every rail. The other 33 are scattered over M2 to
 M5.
 
-When the work stopped, the router was in its ninth iteration with 39
-violations left after the eighth, about 5 h 10 min after it started
+When the work stopped, the router was in its tenth iteration (iteration
+9) with 35 violations left after the ninth, about 5 h after it started
 (pin access included). It was stopped with the work, so F4 has no routed
 database, fill, GDS or final report, and no sign-off run on a routed
 design. The complete run therefore moves to F5, which carries the

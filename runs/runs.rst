@@ -111,7 +111,7 @@ checks failing on bad inputs.
      - 0
      - +14.0 (global route)
      - 0 after 4 extra iterations
-     - 40,664 after the first iteration, 65 after the seventh
+     - 40,664 after the first iteration, 35 after the ninth
      - 122,204 instances after global route
    * - F5
      - e4d07e8 (clean checkout, ``make grt``)

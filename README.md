@@ -26,7 +26,7 @@ frozen in `doc/pin_order.rst`.
 
 - Run F4 (flow of 8fdf762 on F3's clock-tree database, main build) is the
   first to route in detail: its violations fell from 40,664 after the
-  first iteration to 104 after the sixth and 39 after the eighth
+  first iteration to 104 after the sixth and 35 after the ninth
   (`runs/f4_routed_pass.rst`), and it was stopped with the work while
   still iterating, so it left no routed database. 71 of the 104 lie on M3
   under the M9 straps, against the via stacks' pads.
@@ -65,7 +65,7 @@ only at every corner.
 | Utilization | 54% | 53.67% placed (`check_targets.tcl`) | F5 |
 | Die | 1.5:1, long side south | 256.77 x 171.18 um | F3 |
 | Static IR drop | 3% per rail | not run by sign-off; own vectorless estimate 5.67% on VDD and 6.62% on VSS at 0.26 W, a hot spot over the multiplier (`scripts/ir_estimate.tcl`, see the F4 record) | F5 |
-| Detailed-route violations | 0 | 40,664 after the first iteration, 39 after the eighth; stopped while still iterating | F4 |
+| Detailed-route violations | 0 | 40,664 after the first iteration, 35 after the ninth; stopped while still iterating | F4 |
 | Routed timing, LVS, antenna, sign-off rtl on a routed netlist | | not run (no final database yet) | |
 | Sign-off `rtl` | pass | passed on F5's synthesized netlist and global-route database (7 of 7 items, 620 s) | F5 |
 
@@ -106,7 +106,10 @@ Other targets: `make bench` (the testbench in Verilator), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
 `make pin-order`, `make unit-fe`, `make -f mk/be1.mk
 unit-be1`, `make -f mk/be2.mk unit-be2`, `make -f mk/solver.mk
-unit-solver`, `make model-test`, `make cases`.
+unit-solver`, `make model-test`, `make cases`. Two trial scripts, run by hand as their headers say:
+`scripts/ir_estimate.tcl` (a vectorless drop estimate, not the sign-off
+`ir` check) and `scripts/grid_trial.tcl` (a trial power grid, routed
+globally).
 
 ## Open items
 
@@ -123,8 +126,8 @@ Open:
   run` in both modes at SS and FF, with IR drop, DRC and LVS, and `make
   signoff` from a clean checkout to its end. F5 (clean checkout of
   e4d07e8) stands at global routing, and `make signoff` in that checkout
-  goes on from there. F4's detailed routing took eight iterations and
-  about five hours to reach 39 violations, the last ones each 20 to 25
+  goes on from there. F4's detailed routing took nine iterations and
+  about five hours to reach 35 violations, the last ones each 13 to 25
   minutes on little more than one thread. The router needs about 45 GB of the
   machine's 48 GB: nothing else that is large may run beside it, or the
   machine needs swap (F4 ran with a 16 GB swap file);
@@ -165,7 +168,10 @@ Open:
 - the testbench's 12 runs take about 80 to 120 s, over the 40 s that keeps
   gate simulation and mutants short, because every decision pass is about
   150,000 cycles;
-- the design is about twice its cell estimate (see above).
+- the design is about twice its cell estimate (see above);
+- the synthesized count of the frozen RTL rose from 108,202 (P3) to
+  110,309 (F1, F3) without a traced cause; since e4d07e8 it is 107,149
+  instances (F5).
 
 Input bits that the interface fixes (44 unread input bits: `smp_data[47:46]`,
 the bits of `sti_tdata` above each 34-bit block sum, `reg_wdata[31:16]`;
