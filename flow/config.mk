@@ -121,6 +121,12 @@ export MAX_ROUTING_LAYER     = M7
 # must be mended on the routed database.
 export DETAILED_ROUTE_END_ITERATION = 7
 
+# No antenna repair after detailed routing: each round of it runs the whole
+# detailed route again, which takes hours on this design. The global-route
+# stage repairs antennas with diodes; what check_antennas still finds after
+# detailed routing is mended on the routed database.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final report
 # M8 and M9 get their resistance before the drop analysis
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl
