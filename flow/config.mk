@@ -127,6 +127,11 @@ export DETAILED_ROUTE_END_ITERATION = 7
 # detailed routing is mended on the routed database.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# What detailed routing leaves is mended on the routed database, before the
+# fill cells: the nets of the router's last violations are routed again, and
+# antennas repaired, in one more detailed route (flow/route_eco.tcl)
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
+
 # Final report
 # M8 and M9 get their resistance before the drop analysis
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl
