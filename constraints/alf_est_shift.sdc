@@ -54,16 +54,19 @@ set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[15]}]
 
 # Functional interfaces
 # They carry no transfer while the chains shift, and the tester holds them,
-# so they have no budget in this mode. Each port gets a zero delay on its own
-# clock and a bound of one shift period, and keeps its hold check.
+# so they have no budget in this mode. Each port gets a zero delay against
+# its clock's mean arrival, as the scan ports and the function mode have it,
+# and a bound of one shift period, and keeps its hold check. Against the
+# clock pin's ideal edge instead, F6's sign-off missed hold on 543 inputs
+# by up to 292 ps at SS, the tree's insertion delay (F6 record).
 set core_inputs [get_ports {smp_valid smp_data[*] sto_tready sti_tvalid sti_tdata[*] sti_tlast flt_ready}]
 set core_outputs [get_ports {smp_ready sto_tvalid sto_tdata[*] sto_tlast sti_tready flt_valid flt_data[*] flt_last}]
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock clk 0 $core_inputs
-set_output_delay -clock clk 0 $core_outputs
-set_input_delay -clock cfg_clk 0 $register_inputs
-set_output_delay -clock cfg_clk 0 $register_outputs
+set_input_delay {*}$core_clock 0 $core_inputs
+set_output_delay {*}$core_clock 0 $core_outputs
+set_input_delay {*}$config_clock 0 $register_inputs
+set_output_delay {*}$config_clock 0 $register_outputs
 set_max_delay 10000 -ignore_clock_latency -from [concat $core_inputs $register_inputs]
 set_max_delay 10000 -ignore_clock_latency -to [concat $core_outputs $register_outputs]
 

@@ -39,6 +39,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flip-flops are swapped in after the floorplan and stitched after the clock tree"
 
+# Budgets of the inserted scan ports (the plan, Test). In the function mode
+# the chains do not shift, and the ports take the core clock's budget of
+# 455 ps, or the register port's 2.5 ns on chain 15; in the shift mode every
+# clock runs at 10 ns and each scan port has 4 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Resets and register crossings
 [[crossing]]
 scheme = "reset"
