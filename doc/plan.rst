@@ -497,9 +497,12 @@ Power grid and threshold voltage
 --------------------------------
 
 The standard-cell rails are on M1 and M2, and the power straps are on M9,
-0.5 um wide at an 8 um pitch, with via stacks down to the rails. The
-stacks' pads block the vertical tracks under each strap, and 1 um straps
-overflowed global routing along every strap. Every SRAM
+0.5 um wide at an 8 um pitch, with via stacks down to the rails. Each
+stack has at most two cuts across the strap, because the pads of stacks
+as wide as the strap closed the M3 tracks under it, and 1 um straps
+overflowed global routing along every strap. With two-cut stacks, run F6
+routed clean, and sign-off's static drop on the workload was 2.79% on VDD
+and 2.75% on VSS, against 3%. Every SRAM
 stands upright, so its M4 supply bars run east to west under the M9 straps
 and join them by via stacks. Signal and clock routing ends at M7, and the
 block's supply pins are the M9 straps.

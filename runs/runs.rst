@@ -8,7 +8,10 @@ routing parasitics after it. A record of each run that decided something
 follows the table: ``p1_first_placement.rst``, ``p2_eighteen_lanes.rst``,
 ``p3_placement_met.rst``, ``c1_clock_tree_and_pin_access.rst``, ``f1_first_full_pass.rst``,
 ``f3_routed_pass.rst``, ``f4_routed_pass.rst`` (F4, and F5 to global
-route) and ``f5_routed_pass.rst`` (F5's detailed routing and grid trials). ``own_checks.rst`` shows the project's own
+route), ``f5_routed_pass.rst`` (F5's detailed routing and grid trials) and
+``f6_routed_pass.rst`` (F6, the first routed pass, with its complete
+sign-off run). From F6 on, slack is sign-off's flat timing on the routed
+database. ``own_checks.rst`` shows the project's own
 checks failing on bad inputs.
 
 .. list-table::
@@ -123,3 +126,12 @@ checks failing on bad inputs.
      - 0 after 5 extra iterations
      - 39,608 after the first iteration, 60 after the seventh and eighth
      - 107,149 after synthesis, 121,734 instances after global route, 53.67% placed
+   * - F6
+     - 2af302d flow on F5's global-route database, grid rebuilt by ``scripts/regrid.tcl``; constraints of 4f094b4 for the timing group
+     - GDS and complete ``signoff run`` (SIGNOFF FAIL: slack, electrical, sdc)
+     - +3.3 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF, function mode)
+     - 0 after 4 extra iterations
+     - 28,187 after the first iteration, 0 after the seventh
+     - 107,142 synthesized cells (sign-off size), 116,483 placed cells, 57.36% of the core
