@@ -203,9 +203,18 @@ five pins of the first two nets, all at SS. Why the third net is over only
 in sign-off's TT and FF timing has not been traced; it is a branch of the
 buffer tree behind the ``flt_ready`` input, whose port is driven by the
 constraints' ``BUFx2_ASAP7_75t_R``. No repair after extraction was run in
-F6. The next run needs a repair of the three nets on the routed database,
-judged against sign-off's reports: a stronger or SLVT driver for the two
-inverters, and the 53 loads of the third split.
+F6.
+
+A look by hand at sign-off's FF view (OpenSTA with sign-off's FF Liberty
+list, its final database and ``parasitics/FF.spef``, and the function
+constraints; a diagnosis, not a check) gave 15.9 ps at the output of
+``u_out/place8303`` and 344.0 ps at ``u_out/_07211_/A2``: the slew of the
+third net is made on its wire, not by its driver, so a stronger driver
+cannot mend it, and the far loads need a buffer of their own. At the same
+corner the first inverter's output is at 141.5 ps. The next run needs a
+repair of the three nets on the routed database, judged against sign-off's
+reports: a stronger driver for the two inverters, and the 53 loads of the
+third split.
 
 Fixes after the complete run (commit 4f094b4)
 ---------------------------------------------
