@@ -199,10 +199,13 @@ The 25 pins over the limit lie on three nets (read on the final database):
 
 The flow's final report, which reads the same Liberty files for its fast
 corner but one SPEF of its own extraction for both corners, lists only the
-five pins of the first two nets, all at SS. Why the third net is over only
-in sign-off's TT and FF timing has not been traced; it is a branch of the
-buffer tree behind the ``flt_ready`` input, whose port is driven by the
-constraints' ``BUFx2_ASAP7_75t_R``. No repair after extraction was run in
+five pins of the first two nets, all at SS. The third net is a branch of
+the buffer tree behind the ``flt_ready`` input. Its SPEF entry is the same
+in the flow's ``6_final.spef`` and in sign-off's ``parasitics/FF.spef``
+(21.7 fF, 205 resistor segments). The flow's final report reads its SPEF
+once, with no ``-corner``, while SS and FF are both loaded, so its fast
+corner may lack these parasitics; that is the likely cause, and it has not
+been checked. No repair after extraction was run in
 F6.
 
 A look by hand at sign-off's FF view (OpenSTA with sign-off's FF Liberty

@@ -145,8 +145,11 @@ Open:
   `u_flush/_03391_`, each an `INVx1_ASAP7_75t_R` on a long wire, and
   `u_out/net8302`, a `BUFx10_ASAP7_75t_L` with 53 loads in the buffer tree
   behind `flt_ready`. The flow's final report lists only the first two
-  nets (5 pins at SS); why the third is over only at sign-off's TT and FF
-  is not traced. No repair after extraction has run.
+  nets (5 pins at SS). It reads its SPEF once for both loaded corners,
+  which may leave its fast corner without these parasitics; that is not
+  checked. At sign-off's FF corner the third net's driver output is at
+  15.9 ps and its far load at 344 ps, so its loads need splitting rather
+  than a stronger driver. No repair after extraction has run.
 - **`make signoff` from a clean checkout** has not run to its end. F6
   reused F5's placement, tree and global-route repairs, made with the
   grid of full-width stacks, and put the new grid on them by script; a
