@@ -15,3 +15,12 @@ set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
+
+# Slew margin of the repair after global routing, in percent of the limit.
+# F6's sign-off found the far loads of u_out/net8302 (a BUFx10 with 53
+# loads) at 344 ps against the 320 ps limit at FF, made on the wire; the
+# global-route estimate of the same net gave 337 ps, so the repair at
+# global routing sees such nets but, with no margin, passes those that
+# routing then takes over the limit. This hook is sourced in the
+# global-route stage ahead of its repair_design, which reads the variable.
+set ::env(SLEW_MARGIN) 10
