@@ -10,7 +10,8 @@ follows the table: ``p1_first_placement.rst``, ``p2_eighteen_lanes.rst``,
 ``f3_routed_pass.rst``, ``f4_routed_pass.rst`` (F4, and F5 to global
 route), ``f5_routed_pass.rst`` (F5's detailed routing and grid trials) and
 ``f6_routed_pass.rst`` (F6, the first routed pass, with its complete
-sign-off run). From F6 on, slack is sign-off's flat timing on the routed
+sign-off run) and ``f7_clean_pass.rst`` (the ECO trials on F6's routed
+database, and F7, the first ``make signoff`` from a clean checkout). From F6 on, slack is sign-off's flat timing on the routed
 database. ``own_checks.rst`` shows the project's own
 checks failing on bad inputs.
 
@@ -135,3 +136,21 @@ checks failing on bad inputs.
      - 0 after 4 extra iterations
      - 28,187 after the first iteration, 0 after the seventh
      - 107,142 synthesized cells (sign-off size), 116,483 placed cells, 57.36% of the core
+   * - F6 ECO
+     - 29b6cd5 ECO stage on F6's routed database
+     - GDS and sign-off timing group (electrical failed: 19 pins at FF)
+     - +3.3 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - as F6
+     - as F6 (no wire changed)
+     - 3 drivers swapped to a faster threshold voltage
+   * - F7
+     - 79d76a7 clean checkout, moved to 3ad158f before global routing and to 29b6cd5 during it
+     - detailed route running
+     - +3.9 (global route)
+     - 0
+     - +15.0 (global route repair, FF)
+     - 0 after 2 extra iterations
+     - running
+     - 455 hold buffers at global route

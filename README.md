@@ -31,6 +31,17 @@ slew misses of `electrical`, which stand in `signoff/pending`. The RTL is
 frozen (see the plan's RTL freeze section) and the pin order is frozen in
 `doc/pin_order.rst`.
 
+- Slew (`runs/f7_clean_pass.rst`): commit 29b6cd5's ECO stage, run on
+  F6's routed database, cleared the two `u_flush` nets at SS and TT by a
+  threshold-voltage swap of their drivers; the timing group then failed
+  only on 19 pins of `u_out/net8302` at FF (341.8 ps), whose slew is made
+  on the wire. Commit 3ad158f gives the repair after global routing a
+  slew margin of 10%, which sees such a net (337 ps estimated for F6's).
+- Run F7, `make signoff` from a clean checkout (79d76a7, moved to
+  3ad158f before global routing and to 29b6cd5 before the fill cells, each
+  move changing only files that the later stages read first), was in
+  detailed routing when these figures were written.
+
 - F6 took F5's global-route database (a clean checkout of e4d07e8), put
   the grid of commit 59ac270 on it with `scripts/regrid.tcl` (via stacks
   of at most two cuts under the M9 straps, which free M3 there), routed it
@@ -43,8 +54,6 @@ frozen (see the plan's RTL freeze section) and the pin order is frozen in
   `routing`, `ir`, `power`, `clocks`, `rtl`, `equiv`, `gatesim`,
   `coverage` and `mutants`. `lock` was not applicable in that checkout,
   which has no locked files beside it; it passes in this one.
-- `make signoff` has not yet run from a clean checkout: F6 reused F5's
-  placement and tree, made with the old grid.
 - `runs/signoff.csv` is written by `signoff run --record`: it holds the
   figures of F6's complete run, with the timing group's renewed by its run
   on 4f094b4's constraints. `signoff/pending` lists what still fails.
@@ -124,8 +133,17 @@ global-route database, as F6 was made) and `scripts/layout_image.tcl` (the
 pictures in `runs/`).
 
 The flow's ECO stage (`flow/route_eco.tcl`, run before the fill cells)
-routes again the nets of the detailed router's last violations and repairs
-antennas, in one more detailed route; in F6 it found nothing to mend.
+works on the routed database. It extracts the wires with the kit's rules,
+reads the SPEF for each corner on its own, and swaps the driver of each net
+over the slew limit to the next faster threshold voltage of the same cell
+(same layout and pins, so no wire changes), where that lowers the net's
+slew and keeps the driver's hold slack; then it routes again the nets of
+the detailed router's last violations and repairs antennas, in one more
+detailed route, if there are any. The repair after global routing works to
+a slew margin of 10% (`flow/pre_global_route.tcl`), since a slew made on
+the wire can be mended only before detailed routing: on this design a
+detailed route after an ECO routes the whole die again (F6 ECO trial,
+`runs/f7_clean_pass.rst`).
 
 ## Open items
 
@@ -139,23 +157,21 @@ both modes on a routed GDS (F6).
 
 Open:
 
-- **Slew** (`signoff/pending`, `electrical`): 25 pins on three nets of
-  F6's routed database are over the 320 ps limit, 5 at SS (worst
-  331.2 ps), 8 at TT and 20 at FF (344.0 ps): `u_flush/_02984_` and
-  `u_flush/_03391_`, each an `INVx1_ASAP7_75t_R` on a long wire, and
-  `u_out/net8302`, a `BUFx10_ASAP7_75t_L` with 53 loads in the buffer tree
-  behind `flt_ready`. The flow's final report lists only the first two
-  nets (5 pins at SS). It reads its SPEF once for both loaded corners,
-  which may leave its fast corner without these parasitics; that is not
-  checked. At sign-off's FF corner the third net's driver output is at
-  15.9 ps and its far load at 344 ps, so its loads need splitting rather
-  than a stronger driver. No repair after extraction has run.
-- **`make signoff` from a clean checkout** has not run to its end. F6
-  reused F5's placement, tree and global-route repairs, made with the
-  grid of full-width stacks, and put the new grid on them by script; a
-  clean checkout builds the new grid at the floorplan. A clean build to
-  GDS takes about 1 h 45 min to global routing and 2 h 40 min of detailed
-  routing on this machine.
+- **Slew** (`signoff/pending`, `electrical`): on F6's routed database
+  25 pins on three nets were over the 320 ps limit, 5 at SS (worst
+  331.2 ps), 8 at TT and 20 at FF (344.0 ps). The ECO stage of 29b6cd5
+  swaps the drivers of the two `u_flush` nets (`INVx1_ASAP7_75t_R` on long
+  wires) to LVT, which takes them to 271 ps; 19 pins of `u_out/net8302`,
+  a `BUFx10_ASAP7_75t_L` with 53 loads behind `flt_ready`, stay at FF
+  (341.8 ps), made on the wire. Such a net needs rebuffering before
+  detailed routing (commit 3ad158f); a rebuffering trial on the routed
+  database started a detailed route of the whole die and was stopped.
+  The flow's final report still reads its SPEF once for both corners and
+  misses the FF slews; the ECO stage reads it for each corner.
+- **`make signoff` from a clean checkout** (F7) was in detailed routing
+  when these figures were written; see `runs/f7_clean_pass.rst`. A clean
+  build to GDS takes about 1 h 20 min to global routing and 2 h 40 min of
+  detailed routing on this machine.
 - **Margins**: setup at SS is +3.3 ps and hold at FF +5.6 ps at sign-off;
   the worst setup path runs through the solver's rounding and accumulate
   logic (F6 record). Detailed routing peaks at about 47.5 GB on this
