@@ -150,7 +150,7 @@ checks failing on bad inputs.
      - detailed route running
      - +3.9 (global route)
      - 0
-     - +15.0 (global route repair, FF)
+     - +12.6 (global route, FF)
      - 0 after 2 extra iterations
      - running
      - 455 hold buffers at global route
