@@ -19,7 +19,8 @@
 #   at 1,142,400 violations 30% into its first pass, and was stopped;
 # - the signal nets of the router's last violations, routed again from
 #   their global routes, and the antennas that check_antennas finds, in one
-#   more detailed route.
+#   more detailed route; only with ROUTE_ECO_REROUTE=1, since that detailed
+#   route takes the whole die again. Without it they are listed and left.
 # Its result goes on into the fill-cell stage.
 
 # A swap aims below this share of the limit, so that the typical corner,
@@ -216,6 +217,16 @@ proc route_eco {} {
   puts "route_eco: [dict size $nets] signal nets in the router's last violations,\
     $antennas nets over the antenna limit"
   if {[dict size $nets] == 0 && $antennas == 0} {
+    return
+  }
+  # A detailed route on the routed database routes the whole die again on
+  # this design (the F6 ECO trial in the F7 record: 44 GB and 1.1 million
+  # violations 30% into its first pass), which takes longer than the
+  # flow's own detailed route. So what is left goes to sign-off, unless
+  # ROUTE_ECO_REROUTE is 1.
+  if {![info exists ::env(ROUTE_ECO_REROUTE)] || $::env(ROUTE_ECO_REROUTE) != 1} {
+    utl::warn FLW 747 "route_eco: [dict size $nets] nets of the router's last violations and\
+      $antennas antenna nets are left for sign-off to judge (ROUTE_ECO_REROUTE is not 1)."
     return
   }
 
