@@ -122,9 +122,10 @@ checkout was moved to commit 3ad158f, which changes only
 ``flow/pre_global_route.tcl``, a file that global routing is the first
 stage to read; ``make signoff`` then went on from global routing, the
 stages before it being up to date. During global routing the checkout
-was moved to 29b6cd5, which changes only ``flow/route_eco.tcl``, read
-first by the fill-cell stage. Every stage of F7 therefore read the
-content of 29b6cd5 for every file it read.
+was moved to 29b6cd5, and during detailed routing to becb0d8; both change
+only ``flow/route_eco.tcl``, read first by the fill-cell stage, and the
+records. Every stage of F7 therefore read the content of becb0d8 for
+every file it read.
 
 Status: detailed routing was running when this record was written.
 

@@ -146,7 +146,7 @@ checks failing on bad inputs.
      - as F6 (no wire changed)
      - 3 drivers swapped to a faster threshold voltage
    * - F7
-     - 79d76a7 clean checkout, moved to 3ad158f before global routing and to 29b6cd5 during it
+     - 79d76a7 clean checkout, moved to 3ad158f before global routing and to becb0d8 before the fill cells
      - detailed route running
      - +3.9 (global route)
      - 0

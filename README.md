@@ -38,7 +38,7 @@ frozen (see the plan's RTL freeze section) and the pin order is frozen in
   on the wire. Commit 3ad158f gives the repair after global routing a
   slew margin of 10%, which sees such a net (337 ps estimated for F6's).
 - Run F7, `make signoff` from a clean checkout (79d76a7, moved to
-  3ad158f before global routing and to 29b6cd5 before the fill cells, each
+  3ad158f before global routing and to becb0d8 before the fill cells, each
   move changing only files that the later stages read first), was in
   detailed routing when these figures were written.
 
@@ -137,9 +137,10 @@ works on the routed database. It extracts the wires with the kit's rules,
 reads the SPEF for each corner on its own, and swaps the driver of each net
 over the slew limit to the next faster threshold voltage of the same cell
 (same layout and pins, so no wire changes), where that lowers the net's
-slew and keeps the driver's hold slack; then it routes again the nets of
-the detailed router's last violations and repairs antennas, in one more
-detailed route, if there are any. The repair after global routing works to
+slew and keeps the driver's hold slack. Nets of the detailed router's last
+violations and antenna misses, if any, are listed (FLW-0747) and left for
+sign-off; routing them again (`ROUTE_ECO_REROUTE=1`) takes a detailed route
+of the whole die. The repair after global routing works to
 a slew margin of 10% (`flow/pre_global_route.tcl`), since a slew made on
 the wire can be mended only before detailed routing: on this design a
 detailed route after an ECO routes the whole die again (F6 ECO trial,
