@@ -127,11 +127,104 @@ only ``flow/route_eco.tcl``, read first by the fill-cell stage, and the
 records. Every stage of F7 therefore read the content of becb0d8 for
 every file it read.
 
-Status: detailed routing was running when this record was written.
-
 Global routing (23 min, 10 threads) had no overflow after 2 extra
 iterations (850,723 um; M2 51.8%, M3 40.1% of resource). The repair with the 10% margin found
 2 slew violations and inserted 2 buffers; setup repair ended at +4.58 ps
 by the global-route estimate (its target is the 10 ps margin), and hold
 repair inserted 455 buffers at 418 endpoints. The stage's report gives
 setup +3.90 ps and no negative slack (``5_global_route.rpt``).
+
+Detailed routing (12 threads) took 2 h 59 min by the router's count
+(3 h 07 min for the stage), with a peak of 47,346,648 kB by ``time``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it (F6)
+     - Time (min)
+   * - pin access
+     -
+     - 6
+   * - 0
+     - 29,909 (28,187)
+     - 28
+   * - 1
+     - 3,462 (3,558)
+     - 34
+   * - 2
+     - 2,223 (2,386)
+     - 27
+   * - 3
+     - 202 (132)
+     - 26
+   * - 4
+     - 10 (10)
+     - 17
+   * - 5 (guide tiles)
+     - 5 (1)
+     - 14
+   * - 6 (guide tiles)
+     - 5 (0)
+     - 12
+   * - 7 (stubborn tiles)
+     - 0 (not run)
+     - 21
+
+The ECO stage (4 min) found no slew miss at either corner on the
+extracted wires, so it swapped no cell, and no router or antenna
+violation (``route_eco: 0 pins over the slew limit (before)``). The
+flow's final report gives setup +12.2 ps and no slew miss (slew slack
+10.5 ps), with its SPEF read once. Layout pictures: ``runs/layout.png``
+(density) and ``runs/f7_routing.png`` (wires), drawn by
+``scripts/layout_image.tcl`` from F7's ``6_final.odb``.
+
+Stage times: synthesis 6 min, floorplan 5, global placement 11, clock
+tree 15, global routing 23, detailed routing 187, fill-cell stage with
+the ECO 4, final report 13.
+
+Complete sign-off run
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran ``signoff run signoff/alf_est.toml -j 12 --record``
+in the F7 checkout (3,017 s; its figures are in ``runs/signoff.csv``):
+SIGNOFF FAIL, 24 checks passed, and ``routing``, ``drc``, ``lvs`` and
+``electrical`` failed.
+
+- ``slack`` 36 of 36: setup +12.2 ps at SS in the function mode (+155.7
+  at TT, +207.9 at FF; +652.2 at SS in the shift mode); hold +12.7, +11.0
+  and +4.5 ps at SS, TT and FF, the same in both modes (worst at FF:
+  ``u_window/u_line_buffer/rdata[23]`` into ``u_window/g_stream[1]``).
+- ``clocks``: clock-pin slew 47.4 ps at TT; port-register skew 41.9 ps at
+  SS against 45.45 ps.
+- ``ir`` 2.91% on the worse rail; ``power`` 87.40 mW at TT; ``sdc``,
+  ``constrained``, ``exceptions``, ``crossings``, ``rtl``, ``equiv``,
+  ``gatesim`` (24 of 24), ``bench`` (16 of 16, 102 s of runs),
+  ``coverage`` (98.9% lines, 97.7% branches) and ``mutants`` (29 of 30,
+  20 of 20) passed.
+- ``electrical`` failed only on the pending slew row, under which nothing
+  failed: no pin is over the slew limit at any corner.
+- ``routing``: the router's checker found 38,753 violations in the final
+  database (Min_Area 27,082 on M2; Corner_Spacing 5,797 on M3), where
+  detailed routing had ended with 0. ``drc``: 16 M2 shapes of the database
+  missing from the GDS, and V1.M2.EN.2 (30,901), M3.S.6 (1,466), M2.S.6
+  (228) and V1.S.3 (4) in the deck's 94 of 468 windows. ``lvs``: the same
+  16 missing shapes.
+
+Cause of the last three: the ECO stage ran ``extract_parasitics`` in its
+own session, and extraction rewrote the wires of the database it ran on.
+A DEF written from F7's ``5_2_route.odb`` holds 206,172 patch rectangles
+(``RECT`` in the nets' routing); F7's ``6_final.def`` holds none, and at
+the first missing shape (net12264, 194.376 3.195 um) it has an M2 segment
+3 nm long with a zero end extension inside the previous segment's 9 nm
+extension, which the GDS, streamed from the DEF, ends short. F6's
+database, made before the stage extracted, passed all three checks.
+Commit a8fe84f runs the extraction in an ``openroad`` process of its own
+on the stage's input database; the fill-cell stage so run on F7's
+``5_2_route.odb`` (flow variant ``eco7``) wrote a database whose DEF holds
+all 206,172 patch rectangles. Fill, GDS and sign-off have not yet run on
+it; a new routed run is needed to show the three checks passing.
+
+The own checks of ``make signoff`` (scan shift through every chain,
+``check-targets``, the four-state check) were still running on F7's
+netlist when this record was written.

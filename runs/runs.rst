@@ -147,10 +147,10 @@ checks failing on bad inputs.
      - 3 drivers swapped to a faster threshold voltage
    * - F7
      - 79d76a7 clean checkout, moved to 3ad158f before global routing and to becb0d8 before the fill cells
-     - detailed route running
-     - +3.9 (global route)
+     - GDS and complete ``signoff run`` (SIGNOFF FAIL: routing, drc, lvs from the ECO stage's extraction; electrical on a stale pending row)
+     - +12.2 (sign-off, SS)
      - 0
-     - +12.6 (global route, FF)
+     - +4.5 (sign-off, FF)
      - 0 after 2 extra iterations
-     - running
-     - 455 hold buffers at global route
+     - 29,909 after the first iteration, 0 after the eighth; 38,753 in the final database by sign-off
+     - 107,142 synthesized cells, 116,163 placed cells, 57.30% of the core

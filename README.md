@@ -9,9 +9,9 @@ programming, solves one filter a group in 48-bit fixed point, and decides
 the per-CTU on/off flags. It is one flat block on ASAP7 at 1.1 GHz with 7
 SRAM macros.
 
-![routed layout of F6: placement density with the SRAMs](runs/layout.png)
+![routed layout of F7: placement density with the SRAMs](runs/layout.png)
 
-Wires of the same database: `runs/f6_routing.png`.
+Wires of the same database: `runs/f7_routing.png` (F6's: `runs/f6_routing.png`).
 
 The specification is in `doc/plan.rst` (function, arithmetic, units,
 memories, frame timeline, clocks and test) and `doc/interface.rst` (ports,
@@ -21,26 +21,40 @@ the runs that cover them are in `doc/design_review.rst`. Run records are in
 
 ## Status
 
-The design is **not signed off**. Run F6 is the first to reach a routed
-database with no router violation, fill, GDS and a complete `signoff
-run` in both modes at SS, TT and FF (`runs/f6_routed_pass.rst`). Its
-verdict was SIGNOFF FAIL with three failed checks, `slack`, `electrical`
-and `sdc`. Commit 4f094b4 mends the constraints behind `slack` and `sdc`,
-and the timing group, run again on the same database, leaves only the
-slew misses of `electrical`, which stand in `signoff/pending`. The RTL is
-frozen (see the plan's RTL freeze section) and the pin order is frozen in
-`doc/pin_order.rst`.
+The design is **not signed off**. Run F7 is the first `make signoff`
+from a clean checkout (`runs/f7_clean_pass.rst`): a clone of 79d76a7,
+moved to 3ad158f before global routing and to becb0d8 before the fill
+cells, each move changing only files that the later stages read first. It
+built the design to GDS with no global-route overflow and no router
+violation, and its complete `signoff run` (both modes, SS, TT and FF) gave
+SIGNOFF FAIL with four failed checks (24 passed):
 
-- Slew (`runs/f7_clean_pass.rst`): commit 29b6cd5's ECO stage, run on
-  F6's routed database, cleared the two `u_flush` nets at SS and TT by a
-  threshold-voltage swap of their drivers; the timing group then failed
-  only on 19 pins of `u_out/net8302` at FF (341.8 ps), whose slew is made
-  on the wire. Commit 3ad158f gives the repair after global routing a
-  slew margin of 10%, which sees such a net (337 ps estimated for F6's).
-- Run F7, `make signoff` from a clean checkout (79d76a7, moved to
-  3ad158f before global routing and to becb0d8 before the fill cells, each
-  move changing only files that the later stages read first), was in
-  detailed routing when these figures were written.
+- `routing`, `drc` and `lvs`: the final database and the GDS lack the
+  router's patches. The router's checker finds 38,753 violations in the
+  final database (27,082 of them M2 minimum area) where detailed routing
+  ended with 0; the GDS lacks 16 M2 shapes of the database, and the deck
+  finds 30,901 V1 enclosure and 1,698 corner-spacing markers in its 94 of
+  468 windows. The cause is the flow's ECO stage of 29b6cd5: its
+  extraction, run in the stage's own session, rewrote the router's 206,172
+  patch rectangles into short path segments in the database itself, which
+  the GDS, streamed from the DEF, also draws short. Commit a8fe84f runs that
+  extraction in a process of its own; on F7's routed database the
+  fill-cell database then keeps all 206,172 patches. No routed run has yet
+  gone through the corrected stage to sign-off.
+- `electrical`: only because `signoff/pending` still held the slew row,
+  under which nothing failed any more: F7 has no slew miss at any corner.
+  The row is removed.
+
+Every other check passed, among them `slack` (36 of 36: setup +12.2 ps
+at SS, hold +4.5 ps), `clocks`,
+`sdc`, `ir`, `power`, `rtl`, `equiv`, `gatesim`, `coverage`, `mutants`
+and `lock`. The RTL is frozen (see the plan's RTL freeze section) and the
+pin order is frozen in `doc/pin_order.rst`.
+
+Earlier: run F6 (`runs/f6_routed_pass.rst`) was the first routed pass with
+a complete sign-off run; F6's slew misses led to the slew margin of the
+repair after global routing (3ad158f) and the threshold-voltage swap of
+the ECO stage (29b6cd5), whose trial on F6's database is in the F7 record.
 
 - F6 took F5's global-route database (a clean checkout of e4d07e8), put
   the grid of commit 59ac270 on it with `scripts/regrid.tcl` (via stacks
@@ -58,10 +72,11 @@ frozen (see the plan's RTL freeze section) and the pin order is frozen in
   figures of F6's complete run, with the timing group's renewed by its run
   on 4f094b4's constraints. `signoff/pending` lists what still fails.
 
-The figures below come from F6 (flow of 2af302d on F5's database,
-sign-off of 2af302d for every check but the timing group, which is of
-4f094b4) unless the row says otherwise; the testbench figures are those of
-the same complete run, on the frozen RTL.
+The figures below come from F7's complete sign-off run (`runs/f7_clean_pass.rst`,
+`runs/signoff.csv`) where the row names F7, and from F6 (flow of 2af302d
+on F5's database, sign-off of 2af302d for every check but the timing
+group, which is of 4f094b4) where it names F6; the testbench figures are
+those of the complete runs, on the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,16 +86,16 @@ the same complete run, on the frozen RTL.
 | Testbench and gate simulation | every run passes | 16 of 16 bench items, 24 of 24 gatesim items | F6 sign-off |
 | Line and branch coverage | 90% | 98.9% lines, 97.7% branches | F6 sign-off `coverage` |
 | Mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 | F6 sign-off `mutants` |
-| Setup at SS, 909 ps | 0 ps | +3.3 ps (function mode); +142.2 at TT, +185.9 at FF; shift mode +653.5 at SS | F6 sign-off `slack` |
-| Hold at SS, TT, FF | 0 ps | +15.0, +8.7, +5.6 ps, the same in both modes (4f094b4's constraints; -292.2 ps in the shift mode before them) | F6 sign-off `slack` |
-| Max slew | 320 ps | 5 pins over at SS (331.2 ps), 8 at TT, 20 at FF (344.0 ps); pending | F6 sign-off `electrical` |
-| Clock-pin slew at TT | 60 ps | 44.9 ps | F6 sign-off `clocks` |
-| Port-register skew at SS | 45.45 ps (5% of the period) | 39.8 ps | F6 sign-off `clocks` |
-| Global-route overflow | 0 | 0 after 4 extra iterations | F6 |
-| Detailed-route violations | 0 | 0 after the seventh iteration; DRC deck 0 in the 258 rules judged (94 of 468 windows) | F6, sign-off `routing`, `drc` |
-| LVS | clean | 0 shorts, 0 opens, 494 ports labelled | F6 sign-off `lvs` |
-| Static IR drop | 3% per rail | 2.79% VDD (19.6 mV), 2.75% VSS (19.2 mV), M9 straps of 0.5 um at 8 um, two-cut stacks | F6 sign-off `ir` |
-| Power at TT on the workload | | 87.38 mW (SRAMs 45.0 mW) | F6 sign-off `power` |
+| Setup at SS, 909 ps | 0 ps | +12.2 ps (function mode); +155.7 at TT, +207.9 at FF; shift mode +652.2 at SS (F6: +3.3) | F7 sign-off `slack` |
+| Hold at SS, TT, FF | 0 ps | +12.7, +11.0, +4.5 ps, the same in both modes (F6: +15.0, +8.7, +5.6) | F7 sign-off `slack` |
+| Max slew | 320 ps | no pin over at SS, TT or FF (F6: 5 at SS, 8 at TT, 20 at FF, worst 344.0 ps) | F7 sign-off `electrical` |
+| Clock-pin slew at TT | 60 ps | 47.4 ps | F7 sign-off `clocks` |
+| Port-register skew at SS | 45.45 ps (5% of the period) | 41.9 ps (28.6 at TT, 25.4 at FF) | F7 sign-off `clocks` |
+| Global-route overflow | 0 | 0 after 2 extra iterations | F7 |
+| Detailed-route violations | 0 | 0 after the stubborn-tiles iteration (the eighth); the final database then had 38,753 by sign-off's checker and the deck 4 failed rules, from the ECO stage's extraction (pending; F6: 0 and 0) | F7, sign-off `routing`, `drc` |
+| LVS | clean | failed: 16 M2 shapes of the database missing from the GDS, same cause (pending; F6 clean) | F7 sign-off `lvs` |
+| Static IR drop | 3% per rail | 2.91% on the worse rail, M9 straps of 0.5 um at 8 um, two-cut stacks (F6: 2.79% VDD, 2.75% VSS) | F7 sign-off `ir` |
+| Power at TT on the workload | | 87.40 mW (F6: 87.38 mW, SRAMs 45.0 mW) | F7 sign-off `power` |
 | Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the routed netlist: every chain passed (`make scan-shift`) | F6 |
 | Standard cells | about 50,000 (estimate); sign-off allows 150,000 | 107,142 synthesized (98,789 without buffers and ties), 116,483 placed | F6 sign-off `size`, `placement` |
 | SLVT share of cells | 28% | 0.62% (727 of 116,483 cells) on the routed design | F6 `check_targets.tcl` |
@@ -158,21 +173,26 @@ both modes on a routed GDS (F6).
 
 Open:
 
-- **Slew** (`signoff/pending`, `electrical`): on F6's routed database
-  25 pins on three nets were over the 320 ps limit, 5 at SS (worst
-  331.2 ps), 8 at TT and 20 at FF (344.0 ps). The ECO stage of 29b6cd5
-  swaps the drivers of the two `u_flush` nets (`INVx1_ASAP7_75t_R` on long
-  wires) to LVT, which takes them to 271 ps; 19 pins of `u_out/net8302`,
-  a `BUFx10_ASAP7_75t_L` with 53 loads behind `flt_ready`, stay at FF
-  (341.8 ps), made on the wire. Such a net needs rebuffering before
-  detailed routing (commit 3ad158f); a rebuffering trial on the routed
-  database started a detailed route of the whole die and was stopped.
-  The flow's final report still reads its SPEF once for both corners and
-  misses the FF slews; the ECO stage reads it for each corner.
-- **`make signoff` from a clean checkout** (F7) was in detailed routing
-  when these figures were written; see `runs/f7_clean_pass.rst`. A clean
-  build to GDS takes about 1 h 20 min to global routing and 2 h 40 min of
-  detailed routing on this machine.
+- **Lost router patches** (`signoff/pending`, `routing`, `drc` and `lvs`, F7):
+  caused by the ECO stage's in-session extraction (see Status); fixed in
+  a8fe84f and seen on F7's routed database at the fill-cell stage, but the
+  fill, GDS and sign-off have not run again on it. F6's database and GDS,
+  made without that extraction, passed all three checks.
+- **Slew**: F7 has no slew miss at any corner in sign-off. F6's misses
+  were of two kinds: two `u_flush` nets driven by an `INVx1_ASAP7_75t_R`
+  over wires that detailed routing lengthened (175 ps estimated at global
+  route, 331 ps routed), which the ECO stage's threshold-voltage swap
+  clears, and `u_out/net8302`, a `BUFx10_ASAP7_75t_L` with 53 loads whose
+  slew is made on the wire, which needs the repair before detailed routing
+  (3ad158f). A rebuffering trial on the routed database started a
+  detailed route of the whole die and was stopped. The flow's final report
+  still reads its SPEF once for both corners; the ECO stage reads it for
+  each corner.
+- **`make signoff` from a clean checkout** ran once (F7), with the two
+  checkout moves described under Status; a run from one commit throughout
+  has not been made. A clean build to GDS takes about 1 h 15 min to global
+  routing, 3 h of detailed routing and 35 min of fill, ECO stage and
+  reports on this machine, and the sign-off run about 45 min.
 - **Margins**: setup at SS is +3.3 ps and hold at FF +5.6 ps at sign-off;
   the worst setup path runs through the solver's rounding and accumulate
   logic (F6 record). Detailed routing peaks at about 47.5 GB on this
