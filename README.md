@@ -69,8 +69,8 @@ the ECO stage (29b6cd5), whose trial on F6's database is in the F7 record.
   `coverage` and `mutants`. `lock` was not applicable in that checkout,
   which has no locked files beside it; it passes in this one.
 - `runs/signoff.csv` is written by `signoff run --record`: it holds the
-  figures of F6's complete run, with the timing group's renewed by its run
-  on 4f094b4's constraints. `signoff/pending` lists what still fails.
+  figures of F7's complete run (commit becb0d8's files in the F7
+  checkout). `signoff/pending` lists what still fails.
 
 The figures below come from F7's complete sign-off run (`runs/f7_clean_pass.rst`,
 `runs/signoff.csv`) where the row names F7, and from F6 (flow of 2af302d
@@ -168,8 +168,9 @@ of every unit (frozen), the testbench and four-state check, constraints for
 both modes, the frozen pin order, a synthesis whose netlist the sign-off
 `rtl` check pairs with the RTL, the flow to GDS with scan chains stitched,
 the scan enable buffered, setup and hold repaired, a power grid that
-routes clean and meets the drop limit, and one complete `signoff run` in
-both modes on a routed GDS (F6).
+routes clean and meets the drop limit, complete `signoff run`s in both
+modes on routed GDS (F6, and F7 from a clean checkout), and the slew
+limit at every corner (F7).
 
 Open:
 
