@@ -222,9 +222,43 @@ database, made before the stage extracted, passed all three checks.
 Commit a8fe84f runs the extraction in an ``openroad`` process of its own
 on the stage's input database; the fill-cell stage so run on F7's
 ``5_2_route.odb`` (flow variant ``eco7``) wrote a database whose DEF holds
-all 206,172 patch rectangles. Fill, GDS and sign-off have not yet run on
-it; a new routed run is needed to show the three checks passing.
+all 206,172 patch rectangles.
 
 The own checks of ``make signoff`` (scan shift through every chain,
 ``check-targets``, the four-state check) were still running on F7's
-netlist when this record was written.
+netlist when that session ended, which stopped them; they are not
+recorded for F7.
+
+The eco7 database through sign-off's layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``eco7`` fill-cell database (F7's ``5_2_route.odb`` through the ECO
+stage of a8fe84f) was finished in the F7 checkout with the flow's own
+targets (``do-5_route do-5_route.sdc do-finish``, then ``do-gds-merged``,
+whose ``6_1_merged.gds`` is the final GDS). Its ``6_final.def`` holds all
+206,172 patch rectangles (F7's own ``6_final.def``: 4). Sign-off's three
+failed layout checks were then run on it, each with ``--only`` and a
+folder of its own, from a configuration that differs from
+``signoff/alf_est.toml`` only in the database and GDS paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - ``routing``
+     - PASS, 6 of 6 items (F7's own database: 5 of 22, 38,753 violations)
+     - 941 s
+   * - ``drc``
+     - PASS, 3 of 3 items, in the deck's 94 of 468 windows
+     - 1,457 s
+   * - ``lvs``
+     - PASS, 7 of 7 items
+     - 216 s
+
+This confirms the cause of F7's three failures and the fix of a8fe84f on
+the same routed wires. These are ``--only`` runs (SIGNOFF PARTIAL), not a
+sign-off; the three rows of ``signoff/pending`` are removed on their
+evidence, since a row under which nothing fails must go, and run F8
+(``runs/runs.rst``) repeats the whole build from a clean checkout.

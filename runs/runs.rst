@@ -154,3 +154,21 @@ checks failing on bad inputs.
      - 0 after 2 extra iterations
      - 29,909 after the first iteration, 0 after the eighth; 38,753 in the final database by sign-off
      - 107,142 synthesized cells, 116,163 placed cells, 57.30% of the core
+   * - F7 eco7
+     - F7's ``5_2_route.odb`` through the ECO stage of a8fe84f
+     - GDS; sign-off ``routing``, ``drc``, ``lvs`` with ``--only`` (all three passed)
+     - as F7
+     - as F7
+     - as F7
+     - as F7
+     - 0 by sign-off's ``routing``; the deck clean in its 94 windows
+     - as F7; 206,172 patch rectangles kept
+   * - F8
+     - 421285f clean checkout, moved to the next commit (``signoff/pending`` and records only) during global routing
+     - running: ``make signoff`` started at 02:50
+     - 
+     - 
+     - 
+     - 
+     - 
+     - synthesized netlist equal to F7's but for the checkout's path

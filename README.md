@@ -38,9 +38,11 @@ SIGNOFF FAIL with four failed checks (24 passed):
   extraction, run in the stage's own session, rewrote the router's 206,172
   patch rectangles into short path segments in the database itself, which
   the GDS, streamed from the DEF, also draws short. Commit a8fe84f runs that
-  extraction in a process of its own; on F7's routed database the
-  fill-cell database then keeps all 206,172 patches. No routed run has yet
-  gone through the corrected stage to sign-off.
+  extraction in a process of its own. F7's routed database through the
+  corrected stage, finished to GDS (flow variant `eco7`), passed
+  `routing`, `drc` and `lvs` in `--only` runs of sign-off (record in
+  `runs/f7_clean_pass.rst`), so their pending rows are removed; run F8
+  repeats the whole build from a clean checkout.
 - `electrical`: only because `signoff/pending` still held the slew row,
   under which nothing failed any more: F7 has no slew miss at any corner.
   The row is removed.
@@ -73,7 +75,9 @@ the ECO stage (29b6cd5), whose trial on F6's database is in the F7 record.
   checkout). `signoff/pending` lists what still fails.
 
 The figures below come from F7's complete sign-off run (`runs/f7_clean_pass.rst`,
-`runs/signoff.csv`) where the row names F7, and from F6 (flow of 2af302d
+`runs/signoff.csv`) where the row names F7, from the `--only` runs on
+F7's routed wires through the corrected ECO stage where it names eco7, and
+from F6 (flow of 2af302d
 on F5's database, sign-off of 2af302d for every check but the timing
 group, which is of 4f094b4) where it names F6; the testbench figures are
 those of the complete runs, on the frozen RTL.
@@ -92,8 +96,8 @@ those of the complete runs, on the frozen RTL.
 | Clock-pin slew at TT | 60 ps | 47.4 ps | F7 sign-off `clocks` |
 | Port-register skew at SS | 45.45 ps (5% of the period) | 41.9 ps (28.6 at TT, 25.4 at FF) | F7 sign-off `clocks` |
 | Global-route overflow | 0 | 0 after 2 extra iterations | F7 |
-| Detailed-route violations | 0 | 0 after the stubborn-tiles iteration (the eighth); the final database then had 38,753 by sign-off's checker and the deck 4 failed rules, from the ECO stage's extraction (pending; F6: 0 and 0) | F7, sign-off `routing`, `drc` |
-| LVS | clean | failed: 16 M2 shapes of the database missing from the GDS, same cause (pending; F6 clean) | F7 sign-off `lvs` |
+| Detailed-route violations | 0 | 0 after the stubborn-tiles iteration (the eighth); the final database then had 38,753 by sign-off's checker and the deck 4 failed rules, from the ECO stage's extraction; the same wires through the corrected stage: `routing` and `drc` passed (F6: 0 and 0) | F7, sign-off `routing`, `drc`; eco7 `--only` runs |
+| LVS | clean | failed: 16 M2 shapes of the database missing from the GDS, same cause; the same wires through the corrected stage: passed (F6 clean) | F7 sign-off `lvs`; eco7 `--only` run |
 | Static IR drop | 3% per rail | 2.91% on the worse rail, M9 straps of 0.5 um at 8 um, two-cut stacks (F6: 2.79% VDD, 2.75% VSS) | F7 sign-off `ir` |
 | Power at TT on the workload | | 87.40 mW (F6: 87.38 mW, SRAMs 45.0 mW) | F7 sign-off `power` |
 | Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the routed netlist: every chain passed (`make scan-shift`) | F6 |
@@ -174,11 +178,11 @@ limit at every corner (F7).
 
 Open:
 
-- **Lost router patches** (`signoff/pending`, `routing`, `drc` and `lvs`, F7):
-  caused by the ECO stage's in-session extraction (see Status); fixed in
-  a8fe84f and seen on F7's routed database at the fill-cell stage, but the
-  fill, GDS and sign-off have not run again on it. F6's database and GDS,
-  made without that extraction, passed all three checks.
+- **Lost router patches** (F7's `routing`, `drc` and `lvs`): caused by
+  the ECO stage's in-session extraction (see Status) and fixed in a8fe84f;
+  F7's routed wires through the corrected stage passed the three checks in
+  `--only` runs. A complete sign-off run on a database built through the
+  corrected stage is F8's, not yet recorded.
 - **Slew**: F7 has no slew miss at any corner in sign-off. F6's misses
   were of two kinds: two `u_flush` nets driven by an `INVx1_ASAP7_75t_R`
   over wires that detailed routing lengthened (175 ps estimated at global
