@@ -45,3 +45,7 @@ on the placed one that it is meant for, failed at its own limit::
 
   check_targets: utilization 56.17% (23683 of 42160 um2), limit 54.5%
   check_targets: FAIL utilization
+
+That run had a limit of 54.5%, half a point over the floorplan's 54%; the
+limit is 54.0% since the F8 records. F7's placed design measures 53.67%
+(``check_targets: PASS utilization`` at 54.5%), under both.

@@ -164,7 +164,7 @@ checks failing on bad inputs.
      - 0 by sign-off's ``routing``; the deck clean in its 94 windows
      - as F7; 206,172 patch rectangles kept
    * - F8
-     - 421285f clean checkout, moved to the next commit (``signoff/pending`` and records only) during global routing
+     - 421285f clean checkout, moved during global routing to 26adba7 (``signoff/pending`` and records) and during detailed routing to the next commit (the utilization limit of ``scripts/check_targets.tcl``), none of them read by the flow
      - running: ``make signoff`` started at 02:50
      - 
      - 

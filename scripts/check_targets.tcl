@@ -10,9 +10,10 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure utilization as cell and macro area over core area
+# Measure utilization as cell and macro area over core area, against the
+# floorplan's 54% (the requirements, floorplan targets)
 if {$target eq "utilization"} {
-  set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 54.5}]
+  set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 54.0}]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set cell_area 0.0
