@@ -11,7 +11,9 @@ follows the table: ``p1_first_placement.rst``, ``p2_eighteen_lanes.rst``,
 route), ``f5_routed_pass.rst`` (F5's detailed routing and grid trials) and
 ``f6_routed_pass.rst`` (F6, the first routed pass, with its complete
 sign-off run) and ``f7_clean_pass.rst`` (the ECO trials on F6's routed
-database, and F7, the first ``make signoff`` from a clean checkout). From F6 on, slack is sign-off's flat timing on the routed
+database, and F7, the first ``make signoff`` from a clean checkout) and
+``f9_clean_pass.rst`` (F9, ``make signoff`` from a clean checkout through
+the corrected ECO stage). From F6 on, slack is sign-off's flat timing on the routed
 database. ``own_checks.rst`` shows the project's own
 checks failing on bad inputs.
 
@@ -164,11 +166,20 @@ checks failing on bad inputs.
      - 0 by sign-off's ``routing``; the deck clean in its 94 windows
      - as F7; 206,172 patch rectangles kept
    * - F8
-     - 421285f clean checkout, moved during global routing to 26adba7 (``signoff/pending`` and records) and during detailed routing to the next commit (the utilization limit of ``scripts/check_targets.tcl``), none of them read by the flow
-     - running: ``make signoff`` started at 02:50
+     - 421285f clean checkout, moved during global routing to 26adba7 (``signoff/pending`` and records) and during detailed routing to 724ffff (the utilization limit of ``scripts/check_targets.tcl``), none of them read by the flow
+     - cut off: the machine was shut down during ``make signoff``'s sign-off run, and the build folder and logs went with it; no figure of F8 is kept, and F9 repeats it
      - 
      - 
      - 
      - 
      - 
-     - synthesized netlist equal to F7's but for the checkout's path
+     - 
+   * - F9
+     - 724ffff clean checkout, ``make signoff``
+     - running (started 08:11 on 2026-12-26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
