@@ -140,6 +140,15 @@ chain of the final netlist (`make scan-shift`; `make scan-shift-broken`
 must fail), the utilization and SLVT checks (`make check-targets`) and the
 four-state check. It takes hours and runs outside CI.
 
+`make handoff` writes the views for the top level into `build/handoff/`
+from the final database: the GDS, the netlist, the SPEF (the final
+report's extraction, one set of RC rules for both corners), an abstract LEF,
+the constraints of each mode with the port budgets resolved against this
+layout's clock arrivals, and a function-mode timing view for SS and for FF
+(`write_timing_model`, one session a corner, inputs without a driving
+cell). The timing views include paths through the SRAMs, whose Liberty is
+typical only, so those arcs are estimates.
+
 Other targets: `make bench` (the testbench in Verilator), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
 `make pin-order`, `make unit-fe`, `make -f mk/be1.mk
