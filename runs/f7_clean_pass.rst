@@ -260,5 +260,6 @@ folder of its own, from a configuration that differs from
 This confirms the cause of F7's three failures and the fix of a8fe84f on
 the same routed wires. These are ``--only`` runs (SIGNOFF PARTIAL), not a
 sign-off; the three rows of ``signoff/pending`` are removed on their
-evidence, since a row under which nothing fails must go, and run F8
-(``runs/runs.rst``) repeats the whole build from a clean checkout.
+evidence, since a row under which nothing fails must go. Run F9
+(``runs/f9_clean_pass.rst``) repeats the whole build from a clean
+checkout with the corrected stage.

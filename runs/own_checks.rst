@@ -47,5 +47,6 @@ on the placed one that it is meant for, failed at its own limit::
   check_targets: FAIL utilization
 
 That run had a limit of 54.5%, half a point over the floorplan's 54%; the
-limit is 54.0% since the F8 records. F7's placed design measures 53.67%
-(``check_targets: PASS utilization`` at 54.5%), under both.
+limit is 54.0% since commit 724ffff. F7's placed design measured 53.67%
+(``check_targets: PASS utilization`` at 54.5%), under both, and F9's
+measures the same at 54.0%.

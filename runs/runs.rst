@@ -176,10 +176,10 @@ checks failing on bad inputs.
      - 
    * - F9
      - 724ffff clean checkout, ``make signoff``
-     - running (started 08:11 on 2026-12-26)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - GDS, complete ``signoff run`` (SIGNOFF PASS, 28 checks) and every own check passed
+     - +12.2 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0 after 2 extra iterations
+     - 29,909 after the first iteration, 0 after the eighth; 0 by sign-off's ``routing``, the deck clean in its 94 windows
+     - 107,142 synthesized cells, 116,163 placed cells, 57.30% of the core

@@ -9,9 +9,9 @@ programming, solves one filter a group in 48-bit fixed point, and decides
 the per-CTU on/off flags. It is one flat block on ASAP7 at 1.1 GHz with 7
 SRAM macros.
 
-![routed layout of F7: placement density with the SRAMs](runs/layout.png)
+![routed layout of F9: placement density with the SRAMs](runs/layout.png)
 
-Wires of the same database: `runs/f7_routing.png` (F6's: `runs/f6_routing.png`).
+Wires of the same database: `runs/f9_routing.png`.
 
 The specification is in `doc/plan.rst` (function, arithmetic, units,
 memories, frame timeline, clocks and test) and `doc/interface.rst` (ports,
@@ -21,91 +21,58 @@ the runs that cover them are in `doc/design_review.rst`. Run records are in
 
 ## Status
 
-The design is **not signed off**. Run F7 is the first `make signoff`
-from a clean checkout (`runs/f7_clean_pass.rst`): a clone of 79d76a7,
-moved to 3ad158f before global routing and to becb0d8 before the fill
-cells, each move changing only files that the later stages read first. It
-built the design to GDS with no global-route overflow and no router
+The design is **signed off** at commit 724ffff. Run F9, `make signoff`
+from a clean checkout of that commit (`runs/f9_clean_pass.rst`), built the
+design to GDS in 2 h 42 min with no global-route overflow and no router
 violation, and its complete `signoff run` (both modes, SS, TT and FF) gave
-SIGNOFF FAIL with four failed checks (24 passed):
 
-- `routing`, `drc` and `lvs`: the final database and the GDS lack the
-  router's patches. The router's checker finds 38,753 violations in the
-  final database (27,082 of them M2 minimum area) where detailed routing
-  ended with 0; the GDS lacks 16 M2 shapes of the database, and the deck
-  finds 30,901 V1 enclosure and 1,698 corner-spacing markers in its 94 of
-  468 windows. The cause is the flow's ECO stage of 29b6cd5: its
-  extraction, run in the stage's own session, rewrote the router's 206,172
-  patch rectangles into short path segments in the database itself, which
-  the GDS, streamed from the DEF, also draws short. Commit a8fe84f runs that
-  extraction in a process of its own. F7's routed database through the
-  corrected stage, finished to GDS (flow variant `eco7`), passed
-  `routing`, `drc` and `lvs` in `--only` runs of sign-off (record in
-  `runs/f7_clean_pass.rst`), so their pending rows are removed; run F8
-  repeats the whole build from a clean checkout.
-- `electrical`: only because `signoff/pending` still held the slew row,
-  under which nothing failed any more: F7 has no slew miss at any corner.
-  The row is removed.
+```
+SIGNOFF PASS alf_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
 
-Every other check passed, among them `slack` (36 of 36: setup +12.2 ps
-at SS, hold +4.5 ps), `clocks`,
-`sdc`, `ir`, `power`, `rtl`, `equiv`, `gatesim`, `coverage`, `mutants`
-and `lock`. The RTL is frozen (see the plan's RTL freeze section) and the
-pin order is frozen in `doc/pin_order.rst`.
+The own checks of `make signoff` passed on F9's files: the scan shift
+through all 16 chains of the final netlist, utilization and SLVT share,
+and the four-state check. `signoff/pending` is empty. `runs/signoff.csv`
+holds the 19 figures that `--record` wrote, the same for F9 as for F7.
+Commits after 724ffff change records, the README and the `make handoff`
+target only, and none of them is read by the flow or by sign-off.
 
-Earlier: run F6 (`runs/f6_routed_pass.rst`) was the first routed pass with
-a complete sign-off run; F6's slew misses led to the slew margin of the
-repair after global routing (3ad158f) and the threshold-voltage swap of
-the ECO stage (29b6cd5), whose trial on F6's database is in the F7 record.
+F9 repeats F7 (`runs/f7_clean_pass.rst`) stage for stage. F7's sign-off
+failed `routing`, `drc` and `lvs` because the flow's ECO stage extracted
+the wires in its own session, which rewrote the router's patch rectangles
+in the database. Since a8fe84f the extraction runs in a process of its
+own, and F9 is the first complete build with that stage. The RTL is frozen
+(see the plan's RTL freeze section) and the pin order is frozen in
+`doc/pin_order.rst`.
 
-- F6 took F5's global-route database (a clean checkout of e4d07e8), put
-  the grid of commit 59ac270 on it with `scripts/regrid.tcl` (via stacks
-  of at most two cuts under the M9 straps, which free M3 there), routed it
-  globally again and in detail with the flow of 2af302d, and finished it.
-  Detailed routing reached 0 violations in its seventh iteration
-  (28,187 after the first), in 2 h 39 min on 12 threads, with a peak of
-  about 47.5 GB.
-- The complete run (`signoff run signoff/alf_est.toml -j 12 --record` in
-  the F6 checkout, 2,353 s) passed 24 checks, among them `drc`, `lvs`,
-  `routing`, `ir`, `power`, `clocks`, `rtl`, `equiv`, `gatesim`,
-  `coverage` and `mutants`. `lock` was not applicable in that checkout,
-  which has no locked files beside it; it passes in this one.
-- `runs/signoff.csv` is written by `signoff run --record`: it holds the
-  figures of F7's complete run (commit becb0d8's files in the F7
-  checkout). `signoff/pending` lists what still fails.
-
-The figures below come from F7's complete sign-off run (`runs/f7_clean_pass.rst`,
-`runs/signoff.csv`) where the row names F7, from the `--only` runs on
-F7's routed wires through the corrected ECO stage where it names eco7, and
-from F6 (flow of 2af302d
-on F5's database, sign-off of 2af302d for every check but the timing
-group, which is of 4f094b4) where it names F6; the testbench figures are
-those of the complete runs, on the frozen RTL.
+Every figure below comes from F9's sign-off run (`report.json`, the items
+quoted in `runs/f9_clean_pass.rst`) or its own checks, except the frame
+latency, which the bench's `solve` run prints.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, 4 CTUs at 18 lanes | 73,728 cycles for 24,576 samples (54/18 cycles a sample) | 73,728 cycles, shortfall 0 | F6 sign-off `bench` |
-| Longest solve over a pass | 1,500 cycles, at least 16 solves | 1,060 cycles over 152 solves | F6 sign-off `bench` |
+| Sustained rate, 4 CTUs at 18 lanes | 73,728 cycles for 24,576 samples (54/18 cycles a sample) | 73,728 cycles, shortfall 0 | F9 sign-off `bench` |
+| Longest solve over a pass | 1,500 cycles, at least 16 solves | 1,060 cycles over 152 solves | F9 sign-off `bench` |
 | Frame latency (4 x 4 CTUs) | 400,000 cycles | 151,136 cycles | bench `solve` (5766fc6) |
-| Testbench and gate simulation | every run passes | 16 of 16 bench items, 24 of 24 gatesim items | F6 sign-off |
-| Line and branch coverage | 90% | 98.9% lines, 97.7% branches | F6 sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 | F6 sign-off `mutants` |
-| Setup at SS, 909 ps | 0 ps | +12.2 ps (function mode); +155.7 at TT, +207.9 at FF; shift mode +652.2 at SS (F6: +3.3) | F7 sign-off `slack` |
-| Hold at SS, TT, FF | 0 ps | +12.7, +11.0, +4.5 ps, the same in both modes (F6: +15.0, +8.7, +5.6) | F7 sign-off `slack` |
-| Max slew | 320 ps | no pin over at SS, TT or FF (F6: 5 at SS, 8 at TT, 20 at FF, worst 344.0 ps) | F7 sign-off `electrical` |
-| Clock-pin slew at TT | 60 ps | 47.4 ps | F7 sign-off `clocks` |
-| Port-register skew at SS | 45.45 ps (5% of the period) | 41.9 ps (28.6 at TT, 25.4 at FF) | F7 sign-off `clocks` |
-| Global-route overflow | 0 | 0 after 2 extra iterations | F7 |
-| Detailed-route violations | 0 | 0 after the stubborn-tiles iteration (the eighth); the final database then had 38,753 by sign-off's checker and the deck 4 failed rules, from the ECO stage's extraction; the same wires through the corrected stage: `routing` and `drc` passed (F6: 0 and 0) | F7, sign-off `routing`, `drc`; eco7 `--only` runs |
-| LVS | clean | failed: 16 M2 shapes of the database missing from the GDS, same cause; the same wires through the corrected stage: passed (F6 clean) | F7 sign-off `lvs`; eco7 `--only` run |
-| Static IR drop | 3% per rail | 2.91% on the worse rail, M9 straps of 0.5 um at 8 um, two-cut stacks (F6: 2.79% VDD, 2.75% VSS) | F7 sign-off `ir` |
-| Power at TT on the workload | | 87.40 mW (F6: 87.38 mW, SRAMs 45.0 mW) | F7 sign-off `power` |
-| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the routed netlist: every chain passed (`make scan-shift`) | F6 |
-| Standard cells | about 50,000 (estimate); sign-off allows 150,000 | 107,142 synthesized (98,789 without buffers and ties), 116,483 placed | F6 sign-off `size`, `placement` |
-| SLVT share of cells | 28% | 0.62% (727 of 116,483 cells) on the routed design | F6 `check_targets.tcl` |
-| Utilization | 54% | 53.67% placed (`check_targets.tcl`, F5's placement); 57.36% of the core after routing, SRAMs included | F5, F6 sign-off `placement` |
-| Die | 1.5:1, long side south | 256.77 x 171.18 um | F6 sign-off `placement` |
-| Sign-off `rtl` | pass | passed on F6's routed netlist (7 of 7 items) | F6 |
+| Testbench and gate simulation | every run passes | 16 of 16 bench items, 24 of 24 gatesim items | F9 sign-off |
+| Line and branch coverage | 90% | 98.9% lines, 97.7% branches | F9 sign-off `coverage` |
+| Mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 | F9 sign-off `mutants` |
+| Setup at SS, 909 ps | 0 ps | +12.2 ps (function mode); +155.7 at TT, +207.9 at FF; shift mode +652.2 at SS | F9 sign-off `slack` |
+| Hold at SS, TT, FF | 0 ps | +12.7, +11.0, +4.5 ps, the same in both modes | F9 sign-off `slack` |
+| Max slew | 320 ps | no pin over at any corner; worst 309.5 ps at SS | F9 sign-off `electrical` |
+| Clock-pin slew at TT | 60 ps | 47.4 ps | F9 sign-off `clocks` |
+| Port-register skew at SS | 45.45 ps (5% of the period) | 41.9 ps (28.6 at TT, 25.4 at FF) | F9 sign-off `clocks` |
+| Global-route overflow | 0 | 0 after 2 extra iterations | F9 |
+| Detailed-route violations | 0 | 0 after the eighth iteration; 0 by sign-off's checker; the deck clean in its 94 of 468 windows | F9, sign-off `routing`, `drc` |
+| LVS | clean | passed (7 of 7; metal and vias traced to the cells' pins, the kit has no LVS deck) | F9 sign-off `lvs` |
+| Static IR drop | 3% per rail | 2.91% VSS, 2.82% VDD, M9 straps of 0.5 um at 8 um, fed at the 32 M9 pin shapes of each rail | F9 sign-off `ir` |
+| Power at TT on the workload | | 87.40 mW, 45.0 mW of it in the SRAMs (estimate: typical-only SRAM views) | F9 sign-off `power` |
+| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the final netlist: every chain passed | F9 `make scan-shift` |
+| Standard cells | about 50,000 (estimate) | 107,142 synthesized (98,789 without buffers and ties), 116,163 placed | F9 sign-off `size`, `placement` |
+| SLVT share of cells | 28% | 0.60% (696 of 116,163 cells) on the routed design | F9 `make check-targets` |
+| Utilization | 54% | 53.67% placed; 57.30% of the core after routing, SRAMs included | F9 `make check-targets`, sign-off `placement` |
+| Die | 1.5:1, long side south | 256.77 x 171.18 um | F9 sign-off `placement` |
+| Sign-off `rtl` | pass | 7 of 7 items on the routed netlist | F9 |
 
 The lane count is 18, the low end of the accepted range, because the first
 synthesis at 27 lanes gave 137,000 cells. The block is still about twice
@@ -178,54 +145,42 @@ detailed route after an ECO routes the whole die again (F6 ECO trial,
 
 Closed: the specification, reference model and generated cases, the RTL
 of every unit (frozen), the testbench and four-state check, constraints for
-both modes, the frozen pin order, a synthesis whose netlist the sign-off
-`rtl` check pairs with the RTL, the flow to GDS with scan chains stitched,
-the scan enable buffered, setup and hold repaired, a power grid that
-routes clean and meets the drop limit, complete `signoff run`s in both
-modes on routed GDS (F6, and F7 from a clean checkout), and the slew
-limit at every corner (F7).
+both modes, the frozen pin order, synthesis, the flow to GDS with scan
+chains stitched, the clock tree, setup, hold and slew repaired, a power
+grid that routes clean and meets the drop limit, and `make signoff` from a
+clean checkout with SIGNOFF PASS and every own check passing (F9).
 
 Open:
 
-- **Lost router patches** (F7's `routing`, `drc` and `lvs`): caused by
-  the ECO stage's in-session extraction (see Status) and fixed in a8fe84f;
-  F7's routed wires through the corrected stage passed the three checks in
-  `--only` runs. A complete sign-off run on a database built through the
-  corrected stage is F8's, not yet recorded.
-- **Slew**: F7 has no slew miss at any corner in sign-off. F6's misses
-  were of two kinds: two `u_flush` nets driven by an `INVx1_ASAP7_75t_R`
-  over wires that detailed routing lengthened (175 ps estimated at global
-  route, 331 ps routed), which the ECO stage's threshold-voltage swap
-  clears, and `u_out/net8302`, a `BUFx10_ASAP7_75t_L` with 53 loads whose
-  slew is made on the wire, which needs the repair before detailed routing
-  (3ad158f). A rebuffering trial on the routed database started a
-  detailed route of the whole die and was stopped. The flow's final report
-  still reads its SPEF once for both corners; the ECO stage reads it for
-  each corner.
-- **`make signoff` from a clean checkout** ran once (F7), with the two
-  checkout moves described under Status; a run from one commit throughout
-  has not been made. A clean build to GDS takes about 1 h 15 min to global
-  routing, 3 h of detailed routing and 35 min of fill, ECO stage and
-  reports on this machine, and the sign-off run about 45 min.
-- **Margins**: setup at SS is +3.3 ps and hold at FF +5.6 ps at sign-off;
-  the worst setup path runs through the solver's rounding and accumulate
-  logic (F6 record). Detailed routing peaks at about 47.5 GB on this
-  48 GB machine, with a 16 GB swap file.
-- the clock tree needs 8,212 hold buffers (F5), most of them on shift
-  paths where neighbouring flip-flops sit on different clock leaves;
-- the SDC sets no slew limit on clock paths, so no own clock-slew check
-  is needed; clock-pin slew is judged by the sign-off `clocks` check;
-- one mutant survives the top-level testbench. It holds bit 4 of the
+- **Hand-off**: `make handoff` writes the views (tried on F9's database
+  only, not read back by another tool), and they have not been handed to
+  the top level. The SRAMs have no layout (fakeram and fakeregfile
+  macros), so the GDS holds their LEF outlines only.
+- **Margins**: setup at SS is +12.2 ps, on a path from the decision
+  pass's region walk into the output word's select (F9 record), and hold at
+  FF +4.5 ps. Detailed routing peaks at 47.5 GB on this 48 GB machine.
+- **Sign-off coverage**: the deck ran on 94 of the die's 468 windows,
+  the kit has no antenna rules (`antenna` not applicable) and no LVS deck
+  (`lvs` traces metal and vias to the cells' pins), and every figure that
+  goes through an SRAM is an estimate, since their views are typical only.
+- The flow's final report reads its SPEF once for both corners (the ECO
+  stage reads it for each corner); the timing of record is sign-off's.
+- The threshold-voltage swap of the ECO stage has been exercised only on
+  F6's database (F7 record); F7 and F9 had no slew miss for it to mend.
+- The clock tree needs 8,212 hold buffers (F5), most of them on
+  shift paths where neighbouring flip-flops sit on different clock leaves.
+- The SDC sets no slew limit on clock paths, so no own clock-slew check is
+  needed; clock-pin slew is judged by the sign-off `clocks` check.
+- One mutant survives the top-level testbench. It holds bit 4 of the
   region walk's `row_count` (`alf_ctu_region`) at 0, and no legal picture
   reaches that bit: the last region row holds H - 3((H + 1) / 4) CTU rows,
-  at most 10 at the largest legal height of 34 CTUs, and bit 4 needs 17;
-- the testbench's 12 runs take 81 s in F6's sign-off run, over the 40 s
-  that keeps gate simulation and mutants short, because every decision
-  pass is about 150,000 cycles;
-- the design is about twice its cell estimate (see above);
-- the synthesized count of the frozen RTL rose from 108,202 (P3) to
-  110,309 (F1, F3) without a traced cause; since e4d07e8 it is 107,142
-  cells by the sign-off size check (F6).
+  at most 10 at the largest legal height of 34 CTUs, and bit 4 needs 17.
+- The testbench's 12 runs take 64 s in F9's sign-off run (102 s on F7's
+  machine), over the 40 s that keeps gate simulation and mutants short,
+  because every decision pass is about 150,000 cycles.
+- The design is about twice its cell estimate (see above), and the
+  synthesized count of the frozen RTL rose from 108,202 (P3) to 110,309
+  (F1, F3) without a traced cause; since e4d07e8 it is 107,142.
 
 Input bits that the interface fixes (44 unread input bits: `smp_data[47:46]`,
 the bits of `sti_tdata` above each 34-bit block sum, `reg_wdata[31:16]`;
