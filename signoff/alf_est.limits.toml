@@ -106,3 +106,9 @@ max = 1500
 [[goal]]
 figure = "bench_solve_count"
 min = 16
+
+# Outline at the specification's 54% utilization, 1.5:1 with the long side
+# south: 256.77 x 171.18 um for the frozen RTL at 18 lanes
+[[goal]]
+figure = "die_area_um2"
+max = 44000
