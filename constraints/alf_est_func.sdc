@@ -20,16 +20,28 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Fanout
+# Repair splits every net of more than 32 loads. In F9 the worst setup path
+# crossed a select buffer of 85 loads, and the wire to its far load and the
+# OR3x1 there took 155 ps.
+set_max_fanout 32 [current_design]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Derate the SRAMs twice as much, because their views are typical only
+# SRAM corner derates
+# The SRAM views are typical only, so their arcs take the kit's widest
+# corner spread of flip-flop and buffer arcs, SS/TT 1.538 and FF/TT 0.673
+# (scripts/sram_corner_ratios.py), with 5% OCV on top. Both check windows
+# grow, because the timer scales hold by the early check derate.
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+  set_timing_derate -early -cell_delay 0.63 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.62 [get_lib_cells */$macro]
+  set_timing_derate -early -cell_check 1.62 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_check 1.62 [get_lib_cells */$macro]
 }
 
 # Port budgets against the mean clock arrival
