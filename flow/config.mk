@@ -73,6 +73,9 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Placement repair keeps the constraints' fanout limit of 32
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/pre_resize.tcl
+
 # Placement and repair add buffers, whose supply pins stay open until
 # something connects them, so each step connects them itself.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
@@ -102,10 +105,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 
-# Repair margins in ps: hold at the fast corner gets 15 ps beyond the
+# Repair margins in ps: hold at the fast corner gets 20 ps beyond the
 # constraints' 8 ps uncertainty, setup 10 ps for the change from placement
-# estimates to extracted wires.
-export HOLD_SLACK_MARGIN  = 15
+# estimates to extracted wires. F9's routed hold at FF came out at +4.5 ps
+# on a path that the global-route repair had to leave 15 ps above zero,
+# so the hold margin is 5 ps wider.
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 10
 
 # Routing layers

@@ -24,3 +24,7 @@ set_global_routing_layer_adjustment M7 0.15
 # routing then takes over the limit. This hook is sourced in the
 # global-route stage ahead of its repair_design, which reads the variable.
 set ::env(SLEW_MARGIN) 10
+
+# Fanout limit of the constraints, which write_sdc leaves out of the
+# clock-tree stage's SDC that this stage reads
+set_max_fanout 32 [current_design]
