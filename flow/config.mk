@@ -88,9 +88,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export ENABLE_DPO = 0
 
 # Clock tree
-# pre_cts.tcl stitches the scan chains and takes the SRAM clock pins off the
-# clock net, so that the builder puts no macro tree beside the register tree;
-# post_cts.tcl hangs each SRAM pin on the nearest ungated leaf. The lane and
+# pre_cts.tcl takes the SRAM clock pins off the clock net, so that the
+# builder puts no macro tree beside the register tree; post_cts.tcl hangs
+# each SRAM pin on a buffer of its own near the leaves and stitches the scan
+# chains. The lane and
 # storage clock gates get their levels balanced against the free branches.
 # Leaf clusters of at most 16 sinks within 40 um keep the leaf slew low, and
 # the buffers are LVT, the flip-flops' threshold.
@@ -118,6 +119,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# The router sizes its workers by gcells of twice the global router's,
+# which halves the memory that a batch of workers holds
+# (flow/pre_detail_route.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 
 # Detailed routing stops after seven iterations. In F5 the violations
 # stayed at 60 from the seventh iteration on, each iteration took about

@@ -87,8 +87,14 @@ cts: place
 grt: cts
 	$(ORFS_BACKEND) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" grt
 
+# Detailed routing allocates through jemalloc (Debian's libjemalloc2). On
+# F9's global route the C library's allocator held 41.9 GB at the end of
+# the first iteration, jemalloc 33.4 GB, with the same 29,909 violations.
+FLOW_JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route: grt
-	$(ORFS_BACKEND) NUM_CORES=$(FLOW_ROUTE_CORES) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+	@test -f $(FLOW_JEMALLOC) || { echo "route: $(FLOW_JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(FLOW_JEMALLOC) $(ORFS_BACKEND) NUM_CORES=$(FLOW_ROUTE_CORES) $(FLOW_KEEP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
 
 # Fill, final database, GDS and the flow's own reports
 finish: route
