@@ -149,3 +149,74 @@ review of the plan, made the same way.
 Not taken from the first review: the claim that the group sum needs a
 54-term accumulator (term-by-term summing needs 6), and the advice to ask for
 a lower measured rate, since the design was changed to meet it.
+
+Reset cases
+-----------
+
+The requirements name the reset cases below. Each one is covered by a run
+of the top-level testbench (``+test=NAME``) or by a unit bench (its make
+target). The bench runs execute on RTL and, in sign-off, on the synthesized
+and final netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Case
+     - Covered by
+     - What the run does
+   * - ``rst_n`` alone in mid-traffic
+     - ``reset_core``, ``reset_status``
+     - Core resets with ``flt_valid`` held, while ``sti_`` beats are taken,
+       with ``sto_tvalid`` held and in mid-block. No core port transfers
+       during a reset, and the frame after them is bit-exact.
+       ``reset_status`` resets the core while a frame is sent on ``flt_``.
+   * - ``cfg_rst_n`` alone in mid-traffic
+     - ``reset_cfg``, ``reset_status``
+     - Configuration resets with a request raised while a frame streams
+       in, with a waiting commit and across a status update. The core keeps
+       its pending configuration and its frame count.
+   * - Access in the first cycle after ``rst_n`` ends
+     - ``reset_core``
+     - A sample beat offered from the first cycle after a 16-cycle reset
+       must be accepted within 9 edges. The frame that it starts takes the
+       reset picture size, so its results are not checked.
+   * - Access in the first cycle after ``cfg_rst_n`` ends
+     - ``reset_cfg``, ``reset_status``, ``reset_commit``
+     - A read raised in the first cycle after a 4-cycle reset must be
+       acknowledged within 4 cycles with the reset value.
+   * - Each reset alone at its minimum length
+     - ``reset_core``, ``reset_cfg``, ``reset_commit``, ``reset_status``,
+       ``be2-regs``
+     - ``rst_n`` is held low for 16 ``clk`` cycles and ``cfg_rst_n`` for 4
+       ``cfg_clk`` cycles.
+   * - Both resets together at their minimum lengths
+     - ``reset_core``, ``reset_commit``, ``be2-regs``
+     - ``reset_core`` leaves its first reset at 16 and 4 cycles after
+       random traffic on every input. ``reset_commit`` applies both in each
+       cycle of a COMMIT transfer, reads the reset values and commits again.
+   * - From a random start state
+     - Sign-off gate-level runs, ``be2-regs``
+     - Sign-off runs every bench run on both netlists from three random
+       states and from all ones. ``be2-regs`` starts each of its 24
+       ``cfg_clk`` phases from a random state. The RTL bench runs start from
+       zeros and apply random traffic before the first reset.
+   * - Each cycle of a configuration transfer
+     - ``reset_commit``, ``be2-regs``
+     - ``reset_commit`` starts a core reset at each ``clk`` cycle 0 to 40
+       after the COMMIT request, a configuration reset at each cycle 0 to 60
+       after its acknowledge, and both resets at each cycle 0 to 48 after
+       it. At every phase, ``be2-regs`` starts a core reset and both resets
+       at each ``clk`` cycle 0 to 47 after a commit, and a configuration
+       reset at six ``cfg_clk`` offsets.
+   * - Each cycle of a status transfer
+     - ``reset_status``, ``be2-regs``
+     - ``reset_status`` starts a configuration reset at each ``cfg_clk``
+       cycle 0 to 9 after ``flt_last`` and a core reset at every sixth
+       ``clk`` cycle 0 to 90 after the first ``flt_`` beat. At every phase,
+       ``be2-regs`` starts a core reset at each ``clk`` cycle 0 to 39 and
+       both resets at each cycle 0 to 47 after a status update.
+
+Note that the core reset in ``reset_status`` is swept every sixth cycle only,
+to keep the run short, so the unit bench is the one that covers every
+``clk`` cycle of a status transfer.

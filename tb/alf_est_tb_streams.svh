@@ -29,6 +29,9 @@
     bit          status_done;
     int          sto_beats;
     int          sti_beats;
+    bit          sti_opened;
+    longint      sti_open_cycle;
+    longint      sti_last_cycle;
     logic [63:0] header;
     logic [31:0] status;
     logic [31:0] solves;
@@ -66,6 +69,7 @@
   int     hold_ctu = -1;
   int     hold_cycles = 10_000;
   bit     hold_done = 1'b0;
+  int     sti_pace = 0;
 
   // Hold of the first flag beat of a frame
   int     flag_hold_seq = -1;
@@ -584,6 +588,16 @@
     return sti_index < fr[sti_seq].sto_beats;
   endfunction
 
+  // With sti_pace set, offer beat k of a frame no earlier than sti_pace * k
+  // cycles after sti_tready first rose for it. Beat 0 is offered as soon as
+  // it is stored, because sti_tready never rises before sti_tvalid.
+  function automatic bit sti_due();
+    if (sti_pace == 0 || sti_index == 0) begin
+      return 1'b1;
+    end
+    return cycle + 1 >= fr[sti_seq].sti_open_cycle + longint'(sti_pace) * sti_index;
+  endfunction
+
   always @(posedge clk) begin
     if (random_inputs) begin
       sti_tvalid <= 1'($urandom);
@@ -595,16 +609,21 @@
       if (sti_tready && !(sti_seq < frame_count && fr[sti_seq].input_done && !fr[sti_seq].aborted)) begin
         fail("sti_tready high with no decision pass that needs statistics");
       end
+      if (sti_tready && sti_seq < frame_count && !fr[sti_seq].sti_opened) begin
+        fr[sti_seq].sti_opened = 1'b1;
+        fr[sti_seq].sti_open_cycle = cycle;
+      end
       if (sti_tvalid && sti_tready) begin
         sti_index++;
         fr[sti_seq].sti_beats = sti_index;
         if (sti_index == 18 * ctus_of(sti_seq)) begin
+          fr[sti_seq].sti_last_cycle = cycle;
           sti_seq++;
           sti_index = 0;
         end
       end
       if (!sti_tvalid || sti_tready) begin
-        if (sti_available() && !(stall_mode && ($urandom % 100) < 40)) begin
+        if (sti_available() && sti_due() && !(stall_mode && ($urandom % 100) < 40)) begin
           sti_tvalid <= 1'b1;
           sti_tdata <= dma_mem[slot_of(sti_seq)][sti_index][127:0];
           sti_tlast <= dma_mem[slot_of(sti_seq)][sti_index][128];

@@ -227,6 +227,95 @@
     end
   endtask
 
+  // Generate and send a frame of full CTUs one CTU at a time, since the
+  // largest picture has about 8.5 million sample beats and beat_mem holds 2^20
+  task automatic send_generated_frame(int seq, int content);
+    int width = fr[seq].width;
+    int height = fr[seq].height;
+    for (int y = 0; y < height && !core_abort; y++) begin
+      for (int x = 0; x < width && !core_abort; x++) begin
+        bit last = (x == width - 1) && (y == height - 1);
+        gen_ptr = 0;
+        fr[seq].beat_first = 0;
+        generate_block(0, 64, 64, (x + 2 * y + seq) % 4, content, x == 0 && y == 0, 1'b0);
+        generate_block(1, 32, 32, 0, content, 1'b0, 1'b0);
+        generate_block(2, 32, 32, 1, content, 1'b0, last);
+        fr[seq].beat_count = gen_ptr;
+        send_frame(seq);
+      end
+      note($sformatf("input: CTU row %0d of %0d sent, %0d sto_ beats stored", y + 1, height, fr[seq].sto_beats));
+    end
+  endtask
+
+  // One frame of the largest picture, 64 x 34 full CTUs unless +width and
+  // +height say otherwise, with flt_ready high and the statistics DMA at its
+  // slowest legal rate of one beat every +sti_pace (4) cycles
+  task automatic test_frame_latency();
+    int width = 64;
+    int height = 34;
+    int pace = 4;
+    int seq;
+    longint pass_limit = 1_000_000;
+    longint latency;
+    longint next_report = 50_000;
+    logic [31:0] solves;
+    void'($value$plusargs("width=%d", width));
+    void'($value$plusargs("height=%d", height));
+    void'($value$plusargs("sti_pace=%d", pace));
+    if (!$test$plusargs("watchdog=")) begin
+      watchdog_cycles = 18_432 * longint'(width * height) + 2 * pass_limit;
+    end
+    frame_limit = watchdog_cycles;
+    power_on();
+    seq = new_frame(width, height, 32'h7, 32'h100);
+    note($sformatf("frame %0d: %0dx%0d CTUs of generated content, sti_ one beat every %0d cycles, watchdog %0d cycles",
+                   seq, width, height, pace, watchdog_cycles));
+    configure(seq);
+    sti_pace = pace;
+    fork
+      status_watch('{seq});
+    join_none
+    send_generated_frame(seq, ContentBlur);
+    while (!fr[seq].input_done && !fr[seq].aborted) begin
+      @(posedge clk);
+    end
+    note($sformatf("last sample beat taken, %0d sample beats", accepted_beats));
+
+    // Wait for flt_last with progress on sti_
+    while (!fr[seq].done && !fr[seq].aborted) begin
+      @(posedge clk);
+      if (cycle - fr[seq].last_cycle >= next_report) begin
+        note($sformatf("pass: %0d cycles after the last sample, %0d of %0d sti_ beats taken", next_report,
+                       fr[seq].sti_beats, 18 * ctus_of(seq)));
+        next_report += 50_000;
+      end
+      if (cycle - fr[seq].last_cycle > pass_limit) begin
+        fail($sformatf("frame %0d not decided within %0d cycles of its last sample", seq, pass_limit));
+        return;
+      end
+    end
+    while (!fr[seq].status_done) begin
+      @(posedge clk);
+    end
+    if (!fr[seq].done) begin
+      fail($sformatf("frame %0d was never decided", seq));
+      return;
+    end
+    latency = fr[seq].flt_cycle - fr[seq].last_cycle;
+    solves = fr[seq].solves;
+    note($sformatf("sti_tready first high %0d cycles after the last sample, last sti_ beat at %0d, flt_last at %0d",
+                   fr[seq].sti_open_cycle - fr[seq].last_cycle, fr[seq].sti_last_cycle - fr[seq].last_cycle,
+                   latency));
+    $display("FIGURE frame_latency_cycles=%0d solves=%0d longest_solve=%0d", latency, solves[31:16], solves[15:0]);
+    if (latency <= 400_000) begin
+      $display("frame latency PASS: %0d cycles, bound 400000", latency);
+    end else begin
+      $display("frame latency FAIL: %0d cycles, bound 400000", latency);
+      fail($sformatf("frame latency %0d cycles is over 400000", latency));
+    end
+    drain();
+  endtask
+
   // Sustained stream; rate from the first sto_ beats of CTUs 1 and 5
   task automatic test_workload();
     int seq;
@@ -864,10 +953,14 @@
     int cfg_span = 60;
     int core_check = 14;
     int cfg_check = 20;
+    int both_span = 48;
+    int both_check = 9;
     void'($value$plusargs("core_span=%d", core_span));
     void'($value$plusargs("cfg_span=%d", cfg_span));
     void'($value$plusargs("core_check=%d", core_check));
     void'($value$plusargs("cfg_check=%d", cfg_check));
+    void'($value$plusargs("both_span=%d", both_span));
+    void'($value$plusargs("both_check=%d", both_check));
     power_on();
 
     // Core reset at each clk cycle from the COMMIT request on. The transfer
@@ -925,6 +1018,53 @@
         alt_ctrl[seq] = code;
         alt_valid[seq] = 1'b1;
         note($sformatf("frame after a configuration reset %0d cycles into a commit", d));
+        send_frame(seq);
+        wait_done(seq);
+        check_status(seq);
+      end
+    end
+
+    // Both resets at their minimum lengths together, at each clk cycle from
+    // the COMMIT acknowledge on. The configuration reset cancels the
+    // transfer, so the registers read their reset values from the first
+    // cycle after it, COMMIT reads idle, and the next commit gets through.
+    note("both resets swept across a COMMIT transfer");
+    for (int d = 0; d <= both_span; d++) begin
+      logic [31:0] code = 32'(1 + d % 7);
+      logic [31:0] value;
+      int acks;
+      write_config(code, 32'h0101, 32'(16 + d));
+      acks = commit_acks;
+      fork
+        reg_write(AddrCommit, 32'h1);
+      join_none
+      while (commit_acks == acks) begin
+        @(posedge clk);
+      end
+      repeat (d) @(posedge clk);
+      fork
+        core_reset(16);
+        begin
+          cfg_reset(4);
+          reg_acquire();
+          reg_access(1'b0, AddrCtrl, '0, value, 1'b0, 4);
+          reg_release();
+        end
+      join
+      reg_read(AddrCommit, value);
+      if (value != '0) begin
+        fail($sformatf("COMMIT reads %08h after both resets %0d cycles into a commit", value, d));
+      end
+      reg_read(AddrPicture, value);
+      reg_read(AddrLambda, value);
+      reg_read(AddrStatus, value);
+      if (value != '0) begin
+        fail($sformatf("STATUS reads %08h after both resets %0d cycles into a commit", value, d));
+      end
+      commit_config(code, 32'h0101, 32'h100);
+      if (d == both_check) begin
+        int seq = generate_frame(1, 1, code, 32'h100, ContentZero);
+        note($sformatf("frame after both resets %0d cycles into a commit", d));
         send_frame(seq);
         wait_done(seq);
         check_status(seq);

@@ -717,24 +717,30 @@ module be2_regs_tb;
       expect_register(ADDR_COMMIT, 32'h0, "COMMIT after both resets");
     end
 
-    $display("be2_regs: both resets together in mid-transfer");
-    for (int offset = 0; offset < 12; offset++) begin
+    $display("be2_regs: both resets together in each cycle of a transfer");
+    for (int offset = 0; offset < 48; offset++) begin
       config_a = random_config();
       stage(config_a);
       write_register(ADDR_COMMIT, 32'h1);
       publish({12'd0, 8'd77}, solves_of(8'd77));
-      core_tick(offset * 3);
+      core_tick(offset);
       fork
         core_reset(16);
         cfg_reset(4);
       join
       cfg_tick(3);
       expect_register(ADDR_CTRL, 32'h7, "CTRL after both resets");
+      expect_register(ADDR_COMMIT, 32'h0, "COMMIT after both resets in a transfer");
+      expect_register(ADDR_STATUS, 32'h0, "STATUS after both resets");
+      expect_register(ADDR_SOLVES, 32'h0, "SOLVES after both resets");
       config_b = random_config();
       stage(config_b);
       write_register(ADDR_COMMIT, 32'h1);
       wait_idle();
       start_frame(offset % 2, config_b, "commit after both resets");
+      publish({12'd0, 8'd78}, solves_of(8'd78));
+      cfg_tick(20);
+      expect_register(ADDR_STATUS, {24'd0, 8'd78}, "status after both resets");
     end
 
     $display("be2_regs: %0d changes of crossing data checked", crossing_checks);
