@@ -106,12 +106,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 
-# Repair margins in ps: hold at the fast corner gets 20 ps beyond the
+# Repair margins in ps: hold at the fast corner gets 15 ps beyond the
 # constraints' 8 ps uncertainty, setup 10 ps for the change from placement
-# estimates to extracted wires. F9's routed hold at FF came out at +4.5 ps
-# on a path that the global-route repair had to leave 15 ps above zero,
-# so the hold margin is 5 ps wider.
-export HOLD_SLACK_MARGIN  = 20
+# estimates to extracted wires. A hold margin of 20 ps (F10) made 16,357
+# endpoints fail after the clock tree instead of 4,698, and the repair gave
+# up at -83.7 ps (RSZ-0064) after 5,215 buffers, leaving the scan-in ports'
+# first flip-flops unmended.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10
 
 # Routing layers
