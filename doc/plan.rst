@@ -350,7 +350,8 @@ in the first SRAM of the bank and words 9 to 17 in the second, at address
 ``9r + (w mod 9)``, so a bank uses 162 of 256 words in each. Bank ``b`` holds
 the frames of parity ``b``. A record word of 126 bits sits in bits 125:0 of
 the macro. The SRAM views have one corner only, so their timing figures are
-estimates and carry a 10% derate.
+estimates, and the constraints derate them by the kit's own corner spread
+(see Constraints).
 
 Frame timeline
 --------------
@@ -524,11 +525,42 @@ Constraints
 ``constraints/alf_est_func.sdc`` and ``constraints/alf_est_shift.sdc`` are
 arranged by clock and interface. Port delays count from the mean clock
 arrival at the registers, so they follow the clock tree. Every cell and net
-carries a 5% derate, and the SRAMs, whose views have one corner only, carry
-10%. The two clocks are asynchronous, so each crossing is bounded by a
-maximum delay of one ``clk`` period that ignores clock latency, with hold
-removed. The crossing data is held stable by the four-phase handshake, so
-this bound only keeps the data ahead of the synchronized request.
+carries a 5% derate. The two clocks are asynchronous, so each crossing is
+bounded by a maximum delay of one ``clk`` period that ignores clock
+latency, with hold removed. The crossing data is held stable by the
+four-phase handshake, so this bound only keeps the data ahead of the
+synchronized request.
+
+The SRAM views have one corner only, so the SRAM arcs take the widest
+corner spread of the kit's flip-flop and buffer arcs at mid-table, as
+``scripts/sram_corner_ratios.py`` reads it from the installed Liberty
+files, with the 5% on-chip variation on top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM arc
+     - Ratio of the kit
+     - Derate
+   * - Clock to output, late
+     - SS/TT 1.538 (SDFHx1 setup)
+     - 1.62
+   * - Clock to output, early
+     - FF/TT 0.673 (SDFHx1 setup)
+     - 0.63
+   * - Setup and hold checks
+     - SS/TT 1.538
+     - 1.62, early and late
+
+The timer scales a hold check by the early check derate, so both windows
+grow to 81 ps. One pair of values holds at every corner, because the
+constraints are the same at SS, TT and FF. ``scripts/sram_timing_table.tcl``
+prints, from a routed database, the clock-to-output and the setup and hold
+windows that the block needs of a real memory, with the slack left on each.
+
+Every net is limited to 32 loads (``set_max_fanout``). The flow's own SDC
+copies lose this line, so the placement and global-route repair steps set
+it again.
 
 RTL freeze
 ----------

@@ -1,6 +1,10 @@
 # Complete sign-off of the routed design
 
 SIGNOFF_OUT  = $(BUILD)/signoff/alf_est
+
+# A release run applies the command's release bars, under which an open
+# item fails, and records its figures in runs/signoff.csv
+SIGNOFF_FLAGS ?= --release --record
 SCAN_CHAINS  = $(FLOW_REPORTS)/scan_chains.txt
 
 .PHONY: signoff signoff-run scan-shift scan-shift-broken check-targets
@@ -16,7 +20,7 @@ signoff: finish
 	exit $$status
 
 signoff-run:
-	signoff run signoff/alf_est.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record
+	signoff run signoff/alf_est.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Shift through every chain of the final netlist
 scan-shift:

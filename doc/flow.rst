@@ -1,0 +1,206 @@
+ALF estimator flow
+==================
+
+``alf_est`` is built by OpenROAD-flow-scripts from ``flow/config.mk``, with
+the project's hooks in ``flow/`` and the make targets in ``mk/``. Each make
+target runs one stage of the flow in ``build/flow/`` and depends on the
+one before, so ``make finish`` takes a clean checkout to GDS.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Target
+     - Stage
+     - What the project adds
+   * - ``synth``
+     - Synthesis
+     - Keeps every module and the RTL's register names
+       (``flow/synth_canonicalize.tcl``), maps to LVT and RVT only, and
+       writes the cell count of each unit
+       (``synth_cells_by_unit.txt``)
+   * - ``floorplan``
+     - Floorplan, macros, pins, taps, grid
+     - ``flow/floorplan.py`` places the macros and pins from the initial
+       floorplan, ``flow/post_floorplan.tcl`` swaps in the scan
+       flip-flops and takes unused SRAM outputs off their nets,
+       ``flow/pdn.tcl`` builds the grid
+   * - ``place``
+     - Global placement, resize, legalization
+     - ``flow/connect_supplies.tcl`` after each step that adds cells. The
+       placement improver after legalization is skipped (DPL-0314,
+       DPL-0311, then DPL-0033 on this floorplan).
+   * - ``cts``
+     - Scan stitching, clock tree, repair
+     - ``flow/pre_cts.tcl`` takes the SRAM clock pins off the clock net.
+       ``flow/post_cts.tcl`` gives each SRAM a clock buffer of its own,
+       stitches the chains by location and reads the constraints again, so
+       that the port budgets follow the built tree
+   * - ``grt``
+     - Global route and repair
+     - ``flow/pre_global_route.tcl``: layer adjustments and a slew margin
+       for the repair
+   * - ``route``
+     - Detailed route
+     - Stops after seven iterations, with no antenna repair after it
+   * - ``finish``
+     - ECO, fill, final report, GDS
+     - ``flow/route_eco.tcl`` before the fill cells,
+       ``flow/pre_final_report.tcl`` gives M8 and M9 their resistance
+
+``make place-gp`` stops after global placement, and ``make check-place``
+then runs the placement and floorplan checks that CI runs. ``make
+place-timing`` reports the worst paths of each unit after detailed
+placement, and ``make pin-order`` writes the pin order document from the
+floorplan.
+
+Threads and memory
+------------------
+
+Synthesis, floorplan and placement run on 8 threads. The clock tree, global
+route and final stages run on 10, and detailed routing on 12. Each count is
+fixed in ``mk/flow.mk``, because the router's result differs with the
+thread count. ``signoff run`` takes 12 jobs (``SIGNOFF_JOBS``).
+
+The router keeps the grid graph of every worker in a batch until the
+batch ends, and a batch covers the die, so its memory follows the die and
+its gcells, not the thread count. With the C library's allocator and the
+global router's gcells of 0.57 um, F9's route peaked at 47.5 GB on this
+48 GB machine. The route stage now preloads jemalloc (Debian's
+``libjemalloc2``, which ``make route`` requires) and widens the gcells to
+1.14 um before routing (``flow/pre_detail_route.tcl``). The trials behind
+this are in the detailed-route memory record (``d1_route_memory.rst``).
+``DETAILED_ROUTE_END_ITERATION`` is 7,
+because in F5 the violations stayed at 60 from the seventh iteration on,
+each iteration took about 25 minutes on one thread, and the ninth ran the
+router out of 48 GB and 16 GB of swap.
+
+ECO stage
+---------
+
+The ECO stage (``flow/route_eco.tcl``, run before the fill cells) works on
+the routed database. It extracts the wires with the kit's rules in an
+``openroad`` process of its own, reads the SPEF for each corner on its own,
+and swaps the driver of each net over the slew limit to the next faster
+threshold voltage of the same cell. The layout and pins stay the same, so
+no wire changes. A swap stays only where it lowers the net's slew and keeps
+the driver's hold slack. Nets of the detailed router's last violations and
+antenna misses, if any, are listed (FLW-0747) and left for sign-off.
+Routing them again (``ROUTE_ECO_REROUTE=1``) takes a detailed route of the
+whole die.
+
+For that reason the repair after global routing works to a slew margin of
+10% (``flow/pre_global_route.tcl``). A slew made on the wire can be mended
+only before detailed routing, because on this design a detailed route
+after an ECO routes the whole die again (F6 ECO trial, F7 record).
+
+The threshold-voltage swap has been exercised on F6's database only (F7
+record). F7 and F9 had no slew miss for it to mend.
+
+F7 and F9
+---------
+
+F9 (F9 record) is ``make signoff`` from a clean checkout of commit 724ffff.
+It built the design to GDS in 2 h 42 min with no global-route overflow and
+no router violation, and its complete ``signoff run`` (both modes, SS, TT
+and FF) passed. The own checks of ``make signoff`` passed on F9's files: the
+scan shift through all 16 chains of the final netlist, utilization and SLVT
+share, and the four-state check. ``signoff/pending`` is empty, and
+``runs/signoff.csv`` holds the 19 figures that ``--record`` wrote, the same
+for F9 as for F7. When F9 was signed off, the commits after 724ffff had
+changed records, the README and the ``make handoff`` target only, none of
+which the flow or sign-off reads.
+
+F9 repeats F7 (F7 record) stage for stage. F7's sign-off failed
+``routing``, ``drc`` and ``lvs``, because the flow's ECO stage extracted the
+wires in its own session, which rewrote the router's patch rectangles in the
+database. Since a8fe84f the extraction runs in a process of its own, and F9
+is the first complete build with that stage.
+
+Every figure of the README's table comes from F9's sign-off run
+(``report.json``, the items quoted in the F9 record) or its own checks,
+except the frame latency, which the bench's ``solve`` run prints.
+
+Sign-off and hand-off
+---------------------
+
+``make signoff`` builds the design to GDS (``make finish``) and runs the
+complete ``signoff run`` with ``--record``, the scan shift simulation through
+every chain of the final netlist (``make scan-shift``, and ``make
+scan-shift-broken`` must fail), the utilization and SLVT checks (``make
+check-targets``) and the four-state check (``make xcheck``). Each runs to
+its end, and the target fails if one of them fails. It takes hours and runs
+outside CI.
+
+``make handoff`` writes the views for the top level into ``build/handoff/``
+from the final database. The ALF estimator integration (Views) describes
+them.
+
+Scripts run by hand
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Use
+   * - ``scripts/ir_estimate.tcl``
+     - A vectorless drop estimate at TT, not the sign-off ``ir`` check
+   * - ``scripts/grid_trial.tcl``
+     - A trial power grid from ``flow/trials/``, routed globally on a
+       clock-tree database
+   * - ``scripts/regrid.tcl``
+     - The flow's grid put on a global-route database, as F6 was made
+   * - ``scripts/layout_image.tcl``
+     - Pictures of a database: ``density`` (cells with the placement
+       density map), ``routing`` (signal and clock wires) or ``units``
+       (cells coloured by unit, with the SRAMs and pin groups named, which
+       needs ImageMagick)
+
+Each script's header gives its command. The pictures in ``runs/`` are
+``density`` and ``routing`` pictures of the final databases. For F9,
+``runs/layout.png`` is the density picture (byte for byte the one of F7)
+and ``runs/f9_routing.png`` shows the wires.
+
+The unit tests run as ``make unit-fe`` (window former and array), ``make -f
+mk/be1.mk unit-be1`` (flush and merge), ``make -f mk/be2.mk unit-be2``
+(region walk, registers, CTU pass and output) and ``make -f mk/solver.mk
+unit-solver``. ``make bench`` runs the top-level testbench in Verilator,
+``make model-test`` the reference model's self-tests, and ``make cases``
+checks the generated cases against their generator.
+
+Known limits
+------------
+
+* Setup at SS is +12.2 ps, on a path from the decision pass's region walk
+  into the output word's select, whose 85 loads hang on one buffer (F9
+  record). Hold at FF is +4.5 ps.
+* The DRC deck ran on 94 of the die's 468 windows. The kit has no antenna
+  rules (``antenna`` is not applicable) and no LVS deck, so ``lvs`` traces
+  metal and vias to the cells' pins. Every figure that goes through an SRAM
+  is an estimate, since their views are typical only.
+* The flow's final report reads its SPEF once for both corners, while the
+  ECO stage reads it for each corner. The timing of record is sign-off's.
+* The clock tree needs 8,212 hold buffers (F5), most of them on shift paths
+  where neighbouring flip-flops sit on different clock leaves.
+* The SDC sets no slew limit on clock paths, so no own clock-slew check is
+  needed. Clock-pin slew is judged by the sign-off ``clocks`` check.
+* One mutant survives the top-level testbench. It holds bit 4 of the region
+  walk's ``row_count`` (``alf_ctu_region``) at 0, and no legal picture
+  reaches that bit: the last region row holds H - 3((H + 1) / 4) CTU rows,
+  at most 10 at the largest legal height of 34 CTUs, and bit 4 needs 17.
+* The testbench's 12 runs take 64 s in F9's sign-off run (102 s on F7's
+  machine), over the 40 s that keeps gate simulation and mutants short,
+  because every decision pass is about 150,000 cycles.
+* The synthesized count of the frozen RTL rose from 108,202 (P3) to 110,309
+  (F1, F3) without a traced cause. Since e4d07e8 it is 107,142.
+* 44 input bits that the interface fixes (``smp_data[47:46]``, the bits of
+  ``sti_tdata`` above each 34-bit block sum, ``reg_wdata[31:16]``) and the
+  constant outputs ``sto_tdata[127:126]`` are listed under ``[[allow]]`` in
+  ``signoff/alf_est.toml``, with their reasons from the interface
+  specification. The structure check passed with them on F5's global-route
+  database and in F9's sign-off.

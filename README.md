@@ -7,47 +7,21 @@ multiply-accumulate lanes, adds them into 16 luma and 2 chroma region
 records, and after the frame merges adjacent luma regions by dynamic
 programming, solves one filter a group in 48-bit fixed point, and decides
 the per-CTU on/off flags. It is one flat block on ASAP7 at 1.1 GHz with 7
-SRAM macros.
+SRAM macros, and the chip carries two of them, one on each pipe.
 
 ![routed layout of F9: placement density with the SRAMs](runs/layout.png)
 
-Wires of the same database: `runs/f9_routing.png`.
-
-The specification is in `doc/plan.rst` (function, arithmetic, units,
-memories, frame timeline, clocks and test) and `doc/interface.rst` (ports,
-beats, registers, resets, frame timing). The plan's review findings and
-the runs that cover them are in `doc/design_review.rst`. Run records are in
-`runs/`.
-
 ## Status
 
-The design is **signed off** at commit 724ffff. Run F9, `make signoff`
-from a clean checkout of that commit (`runs/f9_clean_pass.rst`), built the
-design to GDS in 2 h 42 min with no global-route overflow and no router
-violation, and its complete `signoff run` (both modes, SS, TT and FF) gave
+The design is **signed off** at commit 724ffff. Run F9, `make signoff` from
+a clean checkout of that commit, built it to GDS and gave
 
 ```
 SIGNOFF PASS alf_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The own checks of `make signoff` passed on F9's files: the scan shift
-through all 16 chains of the final netlist, utilization and SLVT share,
-and the four-state check. `signoff/pending` is empty. `runs/signoff.csv`
-holds the 19 figures that `--record` wrote, the same for F9 as for F7.
-Commits after 724ffff change records, the README and the `make handoff`
-target only, and none of them is read by the flow or by sign-off.
-
-F9 repeats F7 (`runs/f7_clean_pass.rst`) stage for stage. F7's sign-off
-failed `routing`, `drc` and `lvs` because the flow's ECO stage extracted
-the wires in its own session, which rewrote the router's patch rectangles
-in the database. Since a8fe84f the extraction runs in a process of its
-own, and F9 is the first complete build with that stage. The RTL is frozen
-(see the plan's RTL freeze section) and the pin order is frozen in
-`doc/pin_order.rst`.
-
-Every figure below comes from F9's sign-off run (`report.json`, the items
-quoted in `runs/f9_clean_pass.rst`) or its own checks, except the frame
-latency, which the bench's `solve` run prints.
+and every own check of `make signoff` passed. The RTL and the pin order are
+frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,13 +55,42 @@ the 48 x 48 multiplier is about 12,000), the correlation array (32,000) and
 the window former (13,000). The sign-off size check allows 150,000
 synthesized cells.
 
+## Closed and open
+
+Closed: the specification, reference model and generated cases, the RTL of
+every unit (frozen), the testbench and four-state check, constraints for
+both modes, the frozen pin order, synthesis, the flow to GDS with scan
+chains stitched, the clock tree, setup, hold and slew repaired, a power
+grid that routes clean and meets the drop limit, and `make signoff` from a
+clean checkout with SIGNOFF PASS and every own check passing (F9).
+
+Open:
+
+- **Hand-off**: `make handoff` writes the views (tried on F9's database
+  only, not read back by another tool), and they have not been handed to
+  the top level. The SRAMs have no layout (fakeram and fakeregfile macros),
+  so the GDS holds their LEF outlines only. The abstract obstructs M8 and
+  M9 over the whole block, so the chip cannot route over it yet.
+- **Margins**: setup at SS is +12.2 ps and hold at FF +4.5 ps. Detailed
+  routing peaks at 47.5 GB on this 48 GB machine.
+- **Sign-off coverage**: the deck ran on 94 of the die's 468 windows, the
+  kit has no antenna rules and no LVS deck, and every figure that goes
+  through an SRAM is an estimate, since their views are typical only.
+- **Verification**: one mutant survives, on a bit that no legal picture
+  reaches, and the testbench's runs take longer than the time that keeps
+  gate simulation and mutants short.
+
+The ALF estimator flow (Known limits) gives these and the smaller limits
+with their figures.
+
 ## Tools
 
 The project needs the `signoff` command of this machine, which is the
 project's sign-off, and the installed OpenROAD-flow-scripts, Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
 with pytest. `.ci/install` checks for them and installs what comes from a
-package registry.
+package registry. The `units` picture of `scripts/layout_image.tcl` also
+needs ImageMagick (`magick`).
 
 ## Test command
 
@@ -101,90 +104,22 @@ match their generator, runs the four-state check, runs `signoff run
 placement with the placement and floorplan checks, and runs the early
 sign-off on the placed database.
 
-`make signoff` builds the design to GDS (`make finish`), runs the complete
-`signoff run` with `--record`, the scan shift simulation through every
-chain of the final netlist (`make scan-shift`; `make scan-shift-broken`
-must fail), the utilization and SLVT checks (`make check-targets`) and the
-four-state check. It takes hours and runs outside CI.
+## Build
 
-`make handoff` writes the views for the top level into `build/handoff/`
-from the final database: the GDS, the netlist, the SPEF (the final
-report's extraction, one set of RC rules for both corners), an abstract LEF,
-the constraints of each mode with the port budgets resolved against this
-layout's clock arrivals, and a function-mode timing view for SS and for FF
-(`write_timing_model`, one session a corner, inputs without a driving
-cell). The timing views include paths through the SRAMs, whose Liberty is
-typical only, so those arcs are estimates.
+`make finish` builds the design from a clean checkout to GDS in
+`build/flow/`, and `make signoff` does the same and then runs the complete
+`signoff run` and the project's own checks. It takes hours and runs outside
+CI. `make handoff` writes the views for the top level into `build/handoff/`
+from the final database. The ALF estimator flow gives every target and
+stage, and the ALF estimator integration describes the views.
 
-Other targets: `make bench` (the testbench in Verilator), `make synth`,
-`make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
-`make pin-order`, `make unit-fe`, `make -f mk/be1.mk
-unit-be1`, `make -f mk/be2.mk unit-be2`, `make -f mk/solver.mk
-unit-solver`, `make model-test`, `make cases`. Scripts run by hand as
-their headers say: `scripts/ir_estimate.tcl` (a vectorless drop estimate,
-not the sign-off `ir` check), `scripts/grid_trial.tcl` (a trial power
-grid, routed globally), `scripts/regrid.tcl` (the flow's grid put on a
-global-route database, as F6 was made) and `scripts/layout_image.tcl` (the
-pictures in `runs/`).
+## Documents
 
-The flow's ECO stage (`flow/route_eco.tcl`, run before the fill cells)
-works on the routed database. It extracts the wires with the kit's rules,
-reads the SPEF for each corner on its own, and swaps the driver of each net
-over the slew limit to the next faster threshold voltage of the same cell
-(same layout and pins, so no wire changes), where that lowers the net's
-slew and keeps the driver's hold slack. Nets of the detailed router's last
-violations and antenna misses, if any, are listed (FLW-0747) and left for
-sign-off; routing them again (`ROUTE_ECO_REROUTE=1`) takes a detailed route
-of the whole die. The repair after global routing works to
-a slew margin of 10% (`flow/pre_global_route.tcl`), since a slew made on
-the wire can be mended only before detailed routing: on this design a
-detailed route after an ECO routes the whole die again (F6 ECO trial,
-`runs/f7_clean_pass.rst`).
-
-## Open items
-
-Closed: the specification, reference model and generated cases, the RTL
-of every unit (frozen), the testbench and four-state check, constraints for
-both modes, the frozen pin order, synthesis, the flow to GDS with scan
-chains stitched, the clock tree, setup, hold and slew repaired, a power
-grid that routes clean and meets the drop limit, and `make signoff` from a
-clean checkout with SIGNOFF PASS and every own check passing (F9).
-
-Open:
-
-- **Hand-off**: `make handoff` writes the views (tried on F9's database
-  only, not read back by another tool), and they have not been handed to
-  the top level. The SRAMs have no layout (fakeram and fakeregfile
-  macros), so the GDS holds their LEF outlines only.
-- **Margins**: setup at SS is +12.2 ps, on a path from the decision
-  pass's region walk into the output word's select (F9 record), and hold at
-  FF +4.5 ps. Detailed routing peaks at 47.5 GB on this 48 GB machine.
-- **Sign-off coverage**: the deck ran on 94 of the die's 468 windows,
-  the kit has no antenna rules (`antenna` not applicable) and no LVS deck
-  (`lvs` traces metal and vias to the cells' pins), and every figure that
-  goes through an SRAM is an estimate, since their views are typical only.
-- The flow's final report reads its SPEF once for both corners (the ECO
-  stage reads it for each corner); the timing of record is sign-off's.
-- The threshold-voltage swap of the ECO stage has been exercised only on
-  F6's database (F7 record); F7 and F9 had no slew miss for it to mend.
-- The clock tree needs 8,212 hold buffers (F5), most of them on
-  shift paths where neighbouring flip-flops sit on different clock leaves.
-- The SDC sets no slew limit on clock paths, so no own clock-slew check is
-  needed; clock-pin slew is judged by the sign-off `clocks` check.
-- One mutant survives the top-level testbench. It holds bit 4 of the
-  region walk's `row_count` (`alf_ctu_region`) at 0, and no legal picture
-  reaches that bit: the last region row holds H - 3((H + 1) / 4) CTU rows,
-  at most 10 at the largest legal height of 34 CTUs, and bit 4 needs 17.
-- The testbench's 12 runs take 64 s in F9's sign-off run (102 s on F7's
-  machine), over the 40 s that keeps gate simulation and mutants short,
-  because every decision pass is about 150,000 cycles.
-- The design is about twice its cell estimate (see above), and the
-  synthesized count of the frozen RTL rose from 108,202 (P3) to 110,309
-  (F1, F3) without a traced cause; since e4d07e8 it is 107,142.
-
-Input bits that the interface fixes (44 unread input bits: `smp_data[47:46]`,
-the bits of `sti_tdata` above each 34-bit block sum, `reg_wdata[31:16]`;
-and the constant outputs `sto_tdata[127:126]`) are listed under
-`[[allow]]` in `signoff/alf_est.toml` with their reasons from the interface
-specification; the structure check passed with them on F5's global-route
-database.
+The documents are in `doc/`: the ALF estimator specification (function,
+arithmetic, units, memories, frame timeline, clocks and test), the ALF
+estimator interface (ports, beats, registers, resets, frame timing), the
+design review (the plan's review findings and the runs that cover them),
+the pin order, the ALF estimator integration (placement, supplies,
+boundary timing and the hand-off views) and the ALF estimator flow
+(stages, ECO stage, run history and known limits). Run records are in
+`runs/`.
