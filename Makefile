@@ -6,5 +6,6 @@ BUILD := build
 
 .PHONY: all test
 all: test
+test: ci
 
 include $(sort $(wildcard mk/*.mk))

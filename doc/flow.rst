@@ -120,9 +120,18 @@ wires in its own session, which rewrote the router's patch rectangles in the
 database. Since a8fe84f the extraction runs in a process of its own, and F9
 is the first complete build with that stage.
 
-Every figure of the README's table comes from F9's sign-off run
-(``report.json``, the items quoted in the F9 record) or its own checks,
-except the frame latency, which the bench's ``solve`` run prints.
+F10 and F11
+-----------
+
+F10 (F10 record) added the SRAM corner derates, the fanout limit, the
+route on jemalloc with wide gcells, and a hold repair margin of 20 ps, and
+was stopped in global routing when the clock-tree hold repair gave up.
+F11 (F11 record) is the same build with the margin back at 15 ps, from a
+clean checkout of 0b36c57, and it is release 1.0. Its route peaked at
+20.9 GB, and its sign-off failed one item, the port-register skew of
+``clk`` at SS. Every figure of the README's table comes from F11's
+sign-off run or its own checks, except the frame latencies, which
+``make frame-latency`` and the bench's ``solve`` run print.
 
 Sign-off and hand-off
 ---------------------
@@ -135,9 +144,13 @@ check-targets``) and the four-state check (``make xcheck``). Each runs to
 its end, and the target fails if one of them fails. It takes hours and runs
 outside CI.
 
-``make handoff`` writes the views for the top level into ``build/handoff/``
-from the final database. The ALF estimator integration (Views) describes
-them.
+``make release`` applies the command's release bars to the same build.
+Under them every main figure must lie within 2% of ``runs/signoff.csv``,
+and the command will not write the record in a release run, so the record
+comes from ``make signoff`` first. ``make release`` then runs ``make
+handoff``, which writes the views for the top level into
+``build/handoff/`` from the final database and reads them back (``make
+handoff-check``). The ALF estimator integration (Views) describes them.
 
 Scripts run by hand
 -------------------

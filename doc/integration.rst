@@ -9,10 +9,11 @@ edge. The ports and their behaviour are specified in the ALF estimator
 interface, and the views that you place and time are written by ``make
 handoff``.
 
-Every figure below comes from run F9 (commit 724ffff), the signed-off build
-of the frozen RTL, and its sign-off report, unless a row says otherwise.
-The release run will replace them. A figure marked as an estimate rests on
-the SRAM views, which have a typical corner only.
+Every figure below comes from run F11, the release 1.0 build of the frozen
+RTL, and its sign-off report, unless a row says otherwise. F11's sign-off
+failed one item, the port-register skew of ``clk`` at SS (see Clocks,
+resets and modes), so the block is not signed off. A figure marked as an
+estimate rests on the SRAM views, which have a typical corner only.
 
 Outline and pins
 ----------------
@@ -214,20 +215,20 @@ The supply pins are the block's M9 straps, 0.5 um wide:
 
 The block's static drop adds to the drop of the chip's grid, so the chip
 gets what the block leaves of the 3% limit. On the workload at TT (0.7 V)
-the block draws 87.40 mW, about 125 mA a rail.
+the block draws 87.54 mW, about 125 mA a rail.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 45 15 30
 
    * - Rail
-     - Block's drop from its pins (F9 sign-off, estimate)
+     - Block's drop from its pins (F11 sign-off, estimate)
      - Limit
      - Left for the chip's grid
    * - VSS
-     - 2.91% (20.4 mV at ``sram_clock_buffer_3``, 210.5 um, 119.9 um)
+     - 2.20% (15.4 mV at ``u_solver/u_work/u_macro``, 250.5 um, 106.8 um)
      - 3%
-     - 0.09% (0.6 mV)
+     - 0.80% (5.6 mV)
    * - VDD
      - 2.82% (19.7 mV at ``u_solver/u_work/u_macro``, 250.5 um, 106.8 um)
      - 3%
@@ -284,8 +285,8 @@ each macro:
      -
      - 17.5
 
-Power of the block on the sustained workload (95.8 us, 8.37 uJ), function
-mode at TT, from F9's sign-off:
+Power of the block on the sustained workload (95.8 us, 8.38 uJ), function
+mode at TT, from F11's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +298,13 @@ mode at TT, from F9's sign-off:
        and the figures above, 17.5 mW
      - 45.02
    * - Sequential cells
-     - 20.71
+     - 20.69
    * - Clock network
-     - 13.09
+     - 13.02
    * - Combinational logic
-     - 8.58
+     - 8.82
    * - Total (estimate), 1.01 mW of it leakage
-     - 87.40
+     - 87.54
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out.
@@ -315,9 +316,74 @@ same outline and pins, or the block is placed and routed again.
 Timing of a real memory
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The timing that a real memory must meet at each macro's pins is tabulated
-by ``scripts/sram_timing_table.tcl`` on the released database. The table is
-added here with the release run.
+A memory that replaces one of the macros must meet, at its own pins and
+at every corner, the limits below. They come from
+``scripts/sram_timing_table.tcl`` on the release database (F11), at SS
+for setup and FF for hold, with the constraints' SRAM derates (1.62 late
+and 0.63 early on clock to output, 1.62 on both checks). Each limit is
+the view's derated figure moved by the slack that the block leaves, so
+it is the largest clock to output, the smallest clock to output, or the
+largest setup or hold time that the block still meets. The slack in brackets is
+what the fakeram view, derated, leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Clock to output at SS, at most (ps)
+     - Clock to output at FF, at least (ps)
+     - Setup window at SS, at most (ps), tightest group
+     - Hold window at FF, at most (ps), tightest group
+   * - ``u_flush/g_sram[0].u_sram``
+     - ``fakeram_256x128``
+     - 847.1 (slack +494.0)
+     - 40.8 (slack +96.5)
+     - 223.3, address (slack +142.3)
+     - 93.3, write data (slack +12.3)
+   * - ``u_flush/g_sram[1].u_sram``
+     - ``fakeram_256x128``
+     - 835.5 (slack +482.4)
+     - 43.2 (slack +94.2)
+     - 173.3, address (slack +92.3)
+     - 89.6, write data (slack +8.6)
+   * - ``u_flush/g_sram[2].u_sram``
+     - ``fakeram_256x128``
+     - 826.1 (slack +472.9)
+     - 32.4 (slack +104.9)
+     - 165.2, address (slack +84.2)
+     - 86.4, write enable (slack +5.4)
+   * - ``u_flush/g_sram[3].u_sram``
+     - ``fakeram_256x128``
+     - 833.9 (slack +480.7)
+     - 36.5 (slack +100.9)
+     - 153.3, address (slack +72.3)
+     - 102.3, write data (slack +21.3)
+   * - ``u_merge/u_cost``
+     - ``fakeram_256x64``
+     - 836.9 (slack +483.7)
+     - 8.0 (slack +129.3)
+     - 203.2, write data (slack +122.2)
+     - 98.2, write data (slack +17.2)
+   * - ``u_solver/u_work``
+     - ``fakeregfile_64x64``
+     - 833.5 (slack +480.4)
+     - 27.0 (slack +110.4)
+     - 93.1, read enable (slack +12.1)
+     - 94.3, write data (slack +13.3)
+   * - ``u_window/u_line_buffer``
+     - ``fakeregfile_128x64``
+     - 844.4 (slack +491.2)
+     - 9.3 (slack +128.1)
+     - 294.5, write data (slack +213.5)
+     - 101.2, read address (slack +20.2)
+
+Clock to output is 218 ps in every view, so 353.2 ps late and 137.3 ps
+early after the derates. Both check windows of the views are 50 ps, 81 ps
+after the derates. The full table, with every pin group and its worst pin,
+is printed by ``SRAM_CORNER=SS`` or ``FF`` with ``SRAM_ODB`` and
+``SRAM_SPEF`` set to the final database and its SPEF. These limits rest on
+the typical-only views and are estimates.
 
 Clocks, resets and modes
 ------------------------
@@ -348,26 +414,32 @@ insertion delays, and the chip's tree must balance the ``clk`` and
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - F9 sign-off
+   * - F11 sign-off
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival
-     - 347 ps
-     - 256 ps
-     - 205 ps
+     - 365 ps
+     - 269 ps
+     - 215 ps
    * - ``clk`` port registers from the mean (limit 45.45 ps)
+     - 59.4 ps, over the limit at 55 registers
      - 41.9 ps
-     - 28.6 ps
-     - 25.4 ps
+     - 32.5 ps
    * - ``cfg_clk`` mean arrival
      - 99 ps
      - 71 ps
-     - 55 ps
+     - 56 ps
    * - ``cfg_clk`` port registers from the mean (limit 250 ps)
-     - 3.8 ps
-     - 3.8 ps
-     - 3.9 ps
+     - 2.8 ps
+     - 3.0 ps
+     - 3.0 ps
+
+The registers over the limit at SS are the sample port's ``u_window/beat``
+registers, whose leaf of the tree is up to 59.4 ps later than the mean
+(``signoff/pending``). Their input budget of 364 ps still holds with the
+block's timing, but the chip sees a port whose capture is later than the
+port budget assumes by up to 14 ps.
 
 The timing views give the same trees as clock-tree paths: at SS,
 250 ps to 428 ps for ``clk`` and 72 ps to 89 ps for ``cfg_clk``, at FF
@@ -552,9 +624,9 @@ At the boundary you must time the following:
 Paths between ``clk`` and ``cfg_clk`` need no timing at the chip, because
 every crossing inside the block is synchronized or held by a handshake.
 
-F9's boundary paths met these budgets with the smallest slack on an output
-path (+89.5 ps at SS, ``u_flush/read_select[0]`` to ``sto_tdata[117]``) and
-on an output hold path (+38.8 ps at FF, into ``scan_out[6]``).
+F11's boundary paths met these budgets with the smallest slack on an
+output path (+62.1 ps at SS, ``u_flush/read_select[0]`` to ``sto_tvalid``)
+and on an output hold path (+47.0 ps at FF, into ``scan_out[13]``).
 
 Views
 -----
@@ -632,7 +704,7 @@ The resolved SDC files still refer port budgets to internal register pins
 the netlist and SPEF, and the clocks and exceptions alone with the views.
 
 These figures rest on the SRAMs' typical-only views and are estimates: the
-SRAM power of 45.0 mW and the block's 87.40 mW, the static drops of 2.91%
+SRAM power of 45.0 mW and the block's 87.54 mW, the static drops of 2.20%
 and 2.82% and so the chip's shares, the timing of every path through an
 SRAM in the constraints and the timing views, and the SRAM timing table
 when it is added.

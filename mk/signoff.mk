@@ -2,12 +2,11 @@
 
 SIGNOFF_OUT  = $(BUILD)/signoff/alf_est
 
-# A release run applies the command's release bars, under which an open
-# item fails, and records its figures in runs/signoff.csv
-SIGNOFF_FLAGS ?= --release --record
+# The sign-off run records its figures in runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 SCAN_CHAINS  = $(FLOW_REPORTS)/scan_chains.txt
 
-.PHONY: signoff signoff-run scan-shift scan-shift-broken check-targets
+.PHONY: signoff signoff-run release scan-shift scan-shift-broken check-targets
 
 # Build to GDS, then run the command and the own checks, each to its end
 signoff: finish
@@ -21,6 +20,14 @@ signoff: finish
 
 signoff-run:
 	signoff run signoff/alf_est.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Apply the command's release bars to the built design, then write and read
+# back the views. Under the bars an open item fails and every main figure
+# must lie within 2% of runs/signoff.csv, which the command will not write
+# in the same run, so the record comes from make signoff on the same build.
+release: finish
+	signoff run signoff/alf_est.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --release
+	$(MAKE) --no-print-directory handoff
 
 # Shift through every chain of the final netlist
 scan-shift:

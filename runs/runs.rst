@@ -13,9 +13,13 @@ route), ``f5_routed_pass.rst`` (F5's detailed routing and grid trials) and
 sign-off run) and ``f7_clean_pass.rst`` (the ECO trials on F6's routed
 database, and F7, the first ``make signoff`` from a clean checkout) and
 ``f9_clean_pass.rst`` (F9, ``make signoff`` from a clean checkout through
-the corrected ECO stage). From F6 on, slack is sign-off's flat timing on the routed
-database. ``own_checks.rst`` shows the project's own
-checks failing on bad inputs.
+the corrected ECO stage), ``s1_sram_derates.rst`` (the SRAM corner
+derates, measured on F9's database), ``d1_route_memory.rst`` (the
+detailed-route memory trials on F9's global route), ``f10_hold_margin.rst``
+(F10, stopped in global routing), ``l1_frame_latency.rst`` (the frame
+latency at 4096 x 2176) and ``f11_release.rst`` (F11, release 1.0). From
+F6 on, slack is sign-off's flat timing on the routed database.
+``own_checks.rst`` shows the project's own checks failing on bad inputs.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +187,68 @@ checks failing on bad inputs.
      - 0 after 2 extra iterations
      - 29,909 after the first iteration, 0 after the eighth; 0 by sign-off's ``routing``, the deck clean in its 94 windows
      - 107,142 synthesized cells, 116,163 placed cells, 57.30% of the core
+   * - F10
+     - 210e17f clean checkout, ``make signoff``
+     - stopped in the global-route repair: the clock-tree hold repair with a 20 ps margin gave up at -83.7 ps (RSZ-0064)
+     - not reached
+     - not reached
+     - -54.5 (global-route repair, FF, when stopped)
+     - 0
+     - not routed
+     - 53.72% placed utilization; 5,215 hold buffers after the clock tree
+   * - F11
+     - 0b36c57 clean checkout, ``make signoff``; then ``signoff run --record`` and ``--release`` and ``make handoff`` on its database
+     - GDS; sign-off failed one item (port-register skew of clk at SS, 59.4 ps against 45.45, pending); every own check passed; views read back
+     - +12.1 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 34,097 after the first iteration, 0 after the eighth; 0 by sign-off's ``routing``, the deck clean in its 94 windows
+     - 107,142 synthesized cells, 117,453 placed cells, 56.85% of the core
+
+Detailed routing
+----------------
+
+Every routed run, on 12 threads unless the row says otherwise. The peak
+is the route stage's by ``time`` (the whole process), and the iterations
+are those that the router ran before its violations reached 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Allocator, gcells
+     - Violations after the first iteration
+     - Iterations to 0
+     - Time
+     - Peak memory
+   * - F6
+     - C library, 0.57 um
+     - 28,187
+     - 7
+     - 2 h 39 min
+     - 48,639,196 kB
+   * - F7
+     - C library, 0.57 um
+     - 29,909
+     - 8
+     - 3 h 07 min
+     - 47,346,648 kB
+   * - F9
+     - C library, 0.57 um
+     - 29,909
+     - 8
+     - 1 h 53 min
+     - 47,473,656 kB
+   * - D1 trials (first iteration only, F9's global route)
+     - jemalloc, 0.57 um; jemalloc, 1.14 um
+     - 29,909; 31,357
+     - 
+     - 16 min 53 s; 27 min 9 s
+     - 33,421 MB; 18,927 MB (router's count)
+   * - F11
+     - jemalloc, 1.14 um
+     - 34,097
+     - 8
+     - 1 h 56 min
+     - 20,932,252 kB

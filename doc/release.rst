@@ -1,0 +1,85 @@
+ALF estimator releases
+======================
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that records it in this document (the README
+names it). Its database is run F11's: ``make signoff`` from a clean
+checkout of 0b36c57 built the design to GDS, and the sign-off runs were
+made on that database in F11's checkout, first ``signoff run
+signoff/alf_est.toml --record`` and then ``signoff run
+signoff/alf_est.toml --release`` against the record that the first wrote,
+because the command will not do both in one run. The release commit
+differs from 0b36c57 only in records, documents, ``signoff/pending``,
+``runs/signoff.csv`` and the ``make signoff`` and ``make release``
+targets, none of which the flow reads. The run record is
+``runs/f11_release.rst``.
+
+The design is not signed off. The sign-off run passed 27 checks and
+failed the port-register skew of ``clk`` at SS (59.4 ps against
+45.45 ps), which stands in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL alf_est (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run, under whose bars an open item fails, gave:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.059398 ns (at most 0.04545), ... 55 of 782 port registers over [open: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL alf_est (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release goes on from F11's database, the best routed one: F9's, the
+last signed off, misses hold at ten SRAM input groups under the SRAM
+corner derates.
+
+Handed over
+~~~~~~~~~~~
+
+``make handoff`` writes these files into ``build/handoff/``. The ALF
+estimator integration notes say how to place the block, feed it and time
+it against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``alf_est.gds``
+     - Layout of the block. The seven SRAMs are outlines only.
+   * - ``alf_est.lef``
+     - Abstract: outline, pins and the M9 supply straps
+   * - ``alf_est.v``, ``alf_est.spef``
+     - Routed netlist and its parasitics
+   * - ``alf_est_func.sdc``, ``alf_est_shift.sdc``
+     - Constraints of each mode with the port budgets resolved
+   * - ``alf_est_<mode>_<corner>_late.lib``, ``..._early.lib``
+     - Timing views of the function and shift modes at SS and FF, with OCV
+
+``make handoff -o finish`` in F11's checkout wrote them in 15 minutes, and
+``make handoff-check`` read every view back in sessions of their own and
+passed on every view, and ``make handoff-check-bad`` failed each faulty copy.
+
+Not handed over, or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs are the kit's fakeram and fakeregfile views, which have no
+  layout and a typical corner only. Every figure through an SRAM (its
+  paths, its power, the static drop) is an estimate, and a real memory
+  must meet the timing table in the integration notes.
+- The kit has no antenna rules and no LVS deck, so sign-off's ``antenna``
+  is not applicable and its ``lvs`` traces metal and vias to the cells'
+  pins. The DRC deck ran on 94 of the die's 468 windows.
+- The timing views are moved onto the flat figures that the view sessions
+  measured, so the read-back shows that they carry those figures, not a
+  second model. Their clock-insertion figures are not checked, and their
+  input figures assume an ideal edge at the port.
+- The scan chain order (``scan_chains.txt`` of the flow's reports) is not
+  among the views.
+- The interface leaves the first statistics beat unbounded in time (the
+  rate rule counts from the first rise of ``sti_tready``), so the frame
+  latency of 296,622 cycles at 4096 x 2176 holds for a DMA that offers it
+  at once.
