@@ -4,8 +4,7 @@ ALF estimator releases
 Release 1.0
 -----------
 
-Release 1.0 is the commit that records it in this document (the README
-names it). Its database is run F11's: ``make signoff`` from a clean
+Release 1.0 is commit d2c7711. Its database is run F11's: ``make signoff`` from a clean
 checkout of 0b36c57 built the design to GDS, and the sign-off runs were
 made on that database in F11's checkout, first ``signoff run
 signoff/alf_est.toml --record`` and then ``signoff run

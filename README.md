@@ -13,7 +13,7 @@ SRAM macros, and the chip carries two of them, one on each pipe.
 
 ## Status
 
-**Release 1.0** (`doc/release.rst`) was built by run F11
+**Release 1.0** is commit d2c7711 (`doc/release.rst`), built by run F11
 (`runs/f11_release.rst`). The design is **not signed off**:
 F11's `signoff run` passed 27 checks and failed one item, the port-register
 skew of `clk` at SS, which stands in `signoff/pending`:
