@@ -106,6 +106,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 
+# Clock gates whose port registers arrive more than this many ps after the
+# mean clk arrival, at any corner of the clock-tree stage, are hung higher
+# up the tree (post_cts.tcl). Sign-off allows 45.45 ps at every corner.
+export PORT_GATE_LATE_PS      = 15
+
 # Repair margins in ps: hold at the fast corner gets 15 ps beyond the
 # constraints' 8 ps uncertainty, setup 10 ps for the change from placement
 # estimates to extracted wires. A hold margin of 20 ps (F10) made 16,357
