@@ -37,7 +37,8 @@ Stages
      - Scan stitching, clock tree, repair
      - ``flow/pre_cts.tcl`` takes the SRAM clock pins off the clock net.
        ``flow/post_cts.tcl`` gives each SRAM a clock buffer of its own,
-       stitches the chains by location and reads the constraints again, so
+       stitches the chains by location, hangs the clock gates of late port
+       registers higher up the tree and reads the constraints again, so
        that the port budgets follow the built tree
    * - ``grt``
      - Global route and repair
@@ -129,9 +130,20 @@ was stopped in global routing when the clock-tree hold repair gave up.
 F11 (F11 record) is the same build with the margin back at 15 ps, from a
 clean checkout of 0b36c57, and it is release 1.0. Its route peaked at
 20.9 GB, and its sign-off failed one item, the port-register skew of
-``clk`` at SS. Every figure of the README's table comes from F11's
-sign-off run or its own checks, except the frame latencies, which
-``make frame-latency`` and the bench's ``solve`` run print.
+``clk`` at SS.
+
+F12
+---
+
+F12 (F12 record) is ``make signoff`` from a clean checkout of ae72cb1,
+whose clock-tree stage hangs the late clock gates of port registers higher
+up the tree; its sign-off step ran with the checkout at bb0d02b, which only
+empties ``signoff/pending``. It gave SIGNOFF PASS, with the port-register
+skew at 28.7 ps at SS, and every own check passed. Its route peaked at
+32.65 GB, over the 32 GB bar, in the router's stubborn-tiles iteration.
+Every figure of the README's table comes from F12's sign-off run or its
+own checks, except the frame latencies, which ``make frame-latency`` and
+the bench's ``solve`` run print, and the hand-off views, which are F11's.
 
 Sign-off and hand-off
 ---------------------
@@ -189,15 +201,24 @@ checks the generated cases against their generator.
 Known limits
 ------------
 
-* Setup at SS is +12.2 ps, on a path from the decision pass's region walk
-  into the output word's select, whose 85 loads hang on one buffer (F9
-  record). Hold at FF is +4.5 ps.
+* Setup at SS is +23.5 ps, from the solver's multiplier into its rounding
+  register, and hold at FF +5.8 ps, on a scan shift path in ``u_array``
+  (F12 record).
 * The DRC deck ran on 94 of the die's 468 windows. The kit has no antenna
   rules (``antenna`` is not applicable) and no LVS deck, so ``lvs`` traces
   metal and vias to the cells' pins. Every figure that goes through an SRAM
   is an estimate, since their views are typical only.
 * The flow's final report reads its SPEF once for both corners, while the
   ECO stage reads it for each corner. The timing of record is sign-off's.
+* ``mk/flow.mk`` passes ``SET_RC_TCL=flow/set_rc.tcl`` for the clock-wire
+  estimate on M5 (19 ohm/um), but the installed flow's stages source
+  ``LAYER_PARASITICS_FILE`` or the platform's ``setRC.tcl`` and never read
+  ``SET_RC_TCL``, so placement, the clock tree and its repair estimate clock
+  wires at the platform's 51 ohm/um. The clock-gate balance of
+  ``flow/post_cts.tcl`` measures on that estimate, which put a gated port
+  register 12.9 ps after the mean where the M5 estimate gives 27.6 ps (F12
+  record). Passing the file as ``LAYER_PARASITICS_FILE`` changes the tree,
+  so it waits for a rebuild.
 * The clock tree needs 8,212 hold buffers (F5), most of them on shift paths
   where neighbouring flip-flops sit on different clock leaves.
 * The SDC sets no slew limit on clock paths, so no own clock-slew check is

@@ -434,8 +434,12 @@ tree's root buffer sits at that pin. The tree is built by
 ``clock_tree_synthesis`` from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells,
 with leaf clusters of at most 16 sinks within 40 um. The 142 clock gates get
 subtrees of their own, and the builder balances their latency against the
-free branches. Clock wires are estimated with the M5 resistance (19 ohm/um)
-in place of the platform's 51 ohm/um, because the tree routes on M4 to M7.
+free branches. ``flow/set_rc.tcl`` was meant to estimate clock wires with
+the M5 resistance (19 ohm/um) in place of the platform's 51 ohm/um, since
+the tree routes on M4 to M7, but the installed flow's stages never read
+``SET_RC_TCL``, which ``mk/flow.mk`` passes: they source the platform's
+``setRC.tcl``, as the stage logs of F11 and F12 show, so the tree is built
+and repaired on the platform's estimate (F12 record).
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 so that the builder puts them on no macro tree of their own
@@ -443,7 +447,23 @@ so that the builder puts them on no macro tree of their own
 placed at the driver of the nearest ungated net one level above the leaves
 and fed from that net (``flow/post_cts.tcl``). The SRAM is then clocked about
 one buffer ahead of the registers around it, which leaves room for its 50 ps
-input hold time, and the wire to its pin loads no net of the tree. The constraints are then read again, so that the port
+input hold time, and the wire to its pin loads no net of the tree.
+
+The builder hangs each clock gate on a leaf net, so the registers behind a
+gate arrive later than the free leaves by the gate and its own buffers: on
+F11's tree, 57 of the 142 gated branches arrived 40 to 57 ps after the mean
+at SS, and sign-off failed the port-register skew (59.4 ps against 45.45 ps,
+on the sample-port registers behind ``u_window/u_beat_gate``). After the
+chains are stitched, ``flow/post_cts.tcl`` therefore times the arrivals of
+``clk`` with the tree built, finds the registers on port paths (the fanout
+of the data and scan inputs and the fanin of the outputs), and hangs each
+clock gate whose port registers arrive more than ``PORT_GATE_LATE_PS``
+(15 ps) after the mean at either corner one level higher up the tree, on
+the net that feeds the buffer driving it. The arrivals are timed again after
+each round, since each move loads the net above, for at most eight rounds.
+Clock gates without port registers stay where the builder put them.
+
+The constraints are then read again, so that the port
 budgets count from the mean arrival of the built tree, and setup and hold
 are repaired with 10 ps and 15 ps of margin at both corners. The flow leaves
 ``scan_en`` free during repair, so that the shift paths into ``SI`` are

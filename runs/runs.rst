@@ -17,7 +17,9 @@ the corrected ECO stage), ``s1_sram_derates.rst`` (the SRAM corner
 derates, measured on F9's database), ``d1_route_memory.rst`` (the
 detailed-route memory trials on F9's global route), ``f10_hold_margin.rst``
 (F10, stopped in global routing), ``l1_frame_latency.rst`` (the frame
-latency at 4096 x 2176) and ``f11_release.rst`` (F11, release 1.0). From
+latency at 4096 x 2176), ``f11_release.rst`` (F11, release 1.0) and
+``f12_release.rst`` (the port-register clock balance, its trials, and F12,
+the first pass under the outline goal and the SRAM corner derates). From
 F6 on, slack is sign-off's flat timing on the routed database.
 ``own_checks.rst`` shows the project's own checks failing on bad inputs.
 
@@ -205,6 +207,24 @@ F6 on, slack is sign-off's flat timing on the routed database.
      - 0
      - 34,097 after the first iteration, 0 after the eighth; 0 by sign-off's ``routing``, the deck clean in its 94 windows
      - 107,142 synthesized cells, 117,453 placed cells, 56.85% of the core
+   * - T1 trials
+     - ae72cb1's clock-tree stage, from F11's placement
+     - clock tree
+     - +4.5 (flow)
+     - 0
+     - +11.1 (flow)
+     - not reached
+     - not routed
+     - 20 clock gate moves; port registers within 27.6 ps of the mean at SS (diagnostic)
+   * - F12
+     - ae72cb1 clean checkout, ``make signoff``; the sign-off step in the same checkout at bb0d02b (pending row out)
+     - GDS; SIGNOFF PASS, 28 checks; every own check passed
+     - +23.5 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 33,978 after the first iteration, 0 after the seventh; 0 by sign-off's ``routing``, the deck clean in its 94 windows
+     - 107,142 synthesized cells, 118,131 placed cells, 56.96% of the core
 
 Detailed routing
 ----------------
@@ -252,3 +272,9 @@ are those that the router ran before its violations reached 0.
      - 8
      - 1 h 56 min
      - 20,932,252 kB
+   * - F12
+     - jemalloc, 1.14 um
+     - 33,978
+     - 7
+     - 2 h 28 min
+     - 32,651,920 kB (over the 32 GB bar, in the stubborn-tiles iteration)

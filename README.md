@@ -9,58 +9,57 @@ programming, solves one filter a group in 48-bit fixed point, and decides
 the per-CTU on/off flags. It is one flat block on ASAP7 at 1.1 GHz with 7
 SRAM macros, and the chip carries two of them, one on each pipe.
 
-![routed layout of F11, cells coloured by unit, with the SRAMs and pin groups labelled](runs/f11_units.png)
+![routed layout of F12, cells coloured by unit, with the SRAMs and pin groups labelled](runs/f12_units.png)
 
 ## Status
 
-**Release 1.0** is commit d2c7711 (`doc/release.rst`), built by run F11
-(`runs/f11_release.rst`). The design is **not signed off**:
-F11's `signoff run` passed 27 checks and failed one item, the port-register
-skew of `clk` at SS, which stands in `signoff/pending`:
+**Signed off.** Run F12 (`runs/f12_release.rst`), `make signoff` from a
+clean checkout of ae72cb1, gave SIGNOFF PASS with an empty
+`signoff/pending`; its sign-off step ran in the same checkout moved on to
+bb0d02b, which takes the port-skew row out of `signoff/pending` and
+changes no file that the flow reads (a row under which nothing fails
+fails the run):
 
 ```
-SIGNOFF FAIL alf_est (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  fail port_skew/func/SS/clk: 0.059398 ns (at most 0.04545), u_window/beat[42]$_DFF_P_/CLK at 0.4246, mean 0.3652; 55 of 782 port registers over
+SIGNOFF PASS alf_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The release run (`signoff run --release` on the same database, with the
-row pending) marked the item open, and under the release bars an open item
-fails: it gave `SIGNOFF FAIL alf_est (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passed, 21 of 21 figures within 2%). F9 (commit 724ffff) was
-signed off under the SRAM derate of 10%; under the kit's corner spread its
-database misses hold at ten SRAM input groups by up to 18.5 ps, so F11 is
-the best routed database. F11 was `make signoff` from a clean checkout of
-0b36c57; later commits change records, documents, `signoff/pending`,
-`runs/signoff.csv` and the `make signoff` and `make release` targets,
-none of which the flow reads. The RTL and the pin order are frozen.
+F12 closes F11's one miss, the port-register skew of `clk` at SS (59.4 ps
+against 45.45 ps in F11, 28.7 ps in F12): the clock tree now hangs the
+late clock gates of port registers higher up (ae72cb1). Its figures are
+recorded in `runs/signoff.csv`. Release 1.0 (`doc/release.rst`) is still
+F11's; no release run, `make handoff` or `make release` has been made on
+F12's database, so the hand-off views of record are F11's. The RTL and
+the pin order are frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, 4 CTUs at 18 lanes | 73,728 cycles for 24,576 samples (54/18 cycles a sample) | 73,728 cycles, shortfall 0 | F11 sign-off `bench` |
-| Longest solve over a pass | 1,500 cycles, at least 16 solves | 1,060 cycles over 152 solves | F11 sign-off `bench` |
+| Sustained rate, 4 CTUs at 18 lanes | 73,728 cycles for 24,576 samples (54/18 cycles a sample) | 73,728 cycles, shortfall 0 | F12 sign-off `bench` |
+| Longest solve over a pass | 1,500 cycles, at least 16 solves | 1,060 cycles over 152 solves | F12 sign-off `bench` |
 | Frame latency, 4096 x 2176 (64 x 34 CTUs), slowest DMA | 400,000 cycles | 296,622 cycles, 141 solves, longest 1,060 | `make frame-latency` (210e17f) |
 | Frame latency, 4 x 4 CTUs | 400,000 cycles | 151,136 cycles | bench `solve` (5766fc6) |
-| Testbench and gate simulation | every run passes | 16 of 16 bench items, 24 of 24 gatesim items | F11 sign-off |
-| Line and branch coverage | 90% | 98.9% lines, 97.7% branches | F11 sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 | F11 sign-off `mutants` |
-| Setup at SS, 909 ps, SRAM arcs derated 1.62 | 0 ps | +12.1 ps (function mode); +149.7 at TT, +202.9 at FF; shift mode +652.8 at SS | F11 sign-off `slack` |
-| Hold at SS, TT, FF, SRAM arcs derated 0.63 and checks 1.62 | 0 ps | +13.5, +9.5, +3.0 ps, the same in both modes | F11 sign-off `slack` |
-| Max slew | 320 ps | no pin over at any corner; worst 275.5 ps at SS | F11 sign-off `electrical` |
-| Max fanout | 32 (the constraints) | no pin over; largest 32 | F11 sign-off `electrical` |
-| Clock-pin slew at TT | 60 ps | 41.8 ps | F11 sign-off `clocks` |
-| Port-register skew at SS | 45.45 ps (5% of the period) | **59.4 ps, 55 of 782 registers over** (41.9 at TT, 32.5 at FF) | F11 sign-off `clocks`, pending |
-| Global-route overflow | 0 | 0 | F11 |
-| Detailed-route violations | 0 | 0 after the eighth iteration; 0 by sign-off's checker; the deck clean in its 94 of 468 windows | F11, sign-off `routing`, `drc` |
-| Detailed-route peak memory, 12 threads | 32 GB | 20.9 GB (F9: 47.5 GB) | F11 |
-| LVS | clean | passed (7 of 7; metal and vias traced to the cells' pins, the kit has no LVS deck) | F11 sign-off `lvs` |
-| Static IR drop | 3% per rail | 2.20% VSS, 2.82% VDD (estimate: SRAM power from the specification) | F11 sign-off `ir` |
-| Power at TT on the workload | | 87.54 mW, 45.0 mW of it in the SRAMs (estimate: typical-only SRAM views) | F11 sign-off `power` |
-| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the final netlist: every chain passed | F11 `make scan-shift` |
-| Standard cells | about 50,000 (estimate) | 107,142 synthesized (98,789 without buffers and ties), 117,453 placed | F11 sign-off `size`, `placement` |
-| SLVT share of cells | 28% | 0.52% (605 of 117,453 cells) on the routed design | F11 `make check-targets` |
-| Utilization | 54% | 53.72% placed; 56.85% of the core after routing, SRAMs included | F11 `make check-targets`, sign-off `placement` |
-| Die | 1.5:1, long side south, at most 44,000 um2 | 256.77 x 171.18 um, 43,954 um2 | F11 sign-off `placement`, `goals` |
-| Hand-off views | built and read back | every view read back within 0.01 ps of the flat figures; each faulty copy failed | F11 `make handoff`, `make handoff-check-bad` |
-| Sign-off `rtl` | pass | 7 of 7 items on the routed netlist | F11 |
+| Testbench and gate simulation | every run passes | 16 of 16 bench items, 24 of 24 gatesim items | F12 sign-off |
+| Line and branch coverage | 90% | 98.9% lines, 97.7% branches | F12 sign-off `coverage` |
+| Mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 | F12 sign-off `mutants` |
+| Setup at SS, 909 ps, SRAM arcs derated 1.62 | 0 ps | +23.5 ps (function mode); +153.1 at TT, +203.4 at FF; shift mode +657.4 at SS | F12 sign-off `slack` |
+| Hold at SS, TT, FF, SRAM arcs derated 0.63 and checks 1.62 | 0 ps | +13.8, +9.6, +5.8 ps, the same in both modes | F12 sign-off `slack` |
+| Max slew | 320 ps | no pin over at any corner; worst 279.6 ps at SS | F12 sign-off `electrical` |
+| Max fanout | 32 (the constraints) | no pin over; largest 32 | F12 sign-off `electrical` |
+| Clock-pin slew at TT | 60 ps | 51.9 ps (F11: 41.8) | F12 sign-off `clocks` |
+| Port-register skew, SS / TT / FF | 45.45 ps (5% of the period) | 28.7 / 21.2 / 18.5 ps, 0 of 782 registers over (F11: 59.4 ps at SS, 55 over) | F12 sign-off `clocks` |
+| Global-route overflow | 0 | 0 | F12 |
+| Detailed-route violations | 0 | 0 after the seventh iteration; 0 by sign-off's checker; the deck clean in its 94 of 468 windows | F12, sign-off `routing`, `drc` |
+| Detailed-route peak memory, 12 threads | 32 GB | **32.65 GB by `time`, over the bar** (router's own peak 31,887 MB; F11: 20.9 GB) | F12 |
+| LVS | clean | passed (7 of 7; metal and vias traced to the cells' pins, the kit has no LVS deck) | F12 sign-off `lvs` |
+| Static IR drop | 3% per rail | 2.20% VSS, 2.82% VDD (estimate: SRAM power from the specification) | F12 sign-off `ir` |
+| Power at TT on the workload | | 87.60 mW, 45.0 mW of it in the SRAMs (estimate: typical-only SRAM views) | F12 sign-off `power` |
+| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the final netlist: every chain passed | F12 `make scan-shift` |
+| Standard cells | about 50,000 (estimate) | 107,142 synthesized (98,789 without buffers and ties), 118,131 placed | F12 sign-off `size`, `placement` |
+| SLVT share of cells | 28% | 0.53% (630 of 118,131 cells) on the routed design | F12 `make check-targets` |
+| Utilization | 54% | 53.72% placed; 56.96% of the core after routing, SRAMs included | F12 `make check-targets`, sign-off `placement` |
+| Die | 1.5:1, long side south, at most 44,000 um2 | 256.77 x 171.18 um, 43,954 um2 | F12 sign-off `placement`, `goals` |
+| Hand-off views | built and read back | every view read back within 0.01 ps of the flat figures; each faulty copy failed | F11 `make handoff`, `make handoff-check-bad` (not made on F12) |
+| Sign-off `rtl` | pass | 7 of 7 items on the routed netlist | F12 |
 
 The lane count is 18, the low end of the accepted range, because the first
 synthesis at 27 lanes gave 137,000 cells. The block is still about twice
@@ -75,20 +74,33 @@ Closed: the specification, reference model and generated cases, the RTL of
 every unit (frozen), the testbench and four-state check, constraints for
 both modes with the SRAM arcs derated by the kit's corner spread, the
 frozen pin order, synthesis, the flow to GDS with scan chains stitched,
-the clock tree, setup, hold, slew and fanout repaired, a power grid that
-routes clean and meets the drop limit, detailed routing in 20.9 GB, the
-frame latency at the largest picture (296,622 cycles), the reset cases of
-the requirements (the design review's Reset cases), the integration notes
+the clock tree with the port registers within the skew limit, setup, hold,
+slew and fanout repaired, a power grid that routes clean and meets the
+drop limit, the complete sign-off (F12, SIGNOFF PASS), the frame latency
+at the largest picture (296,622 cycles), the reset cases of the
+requirements (the design review's Reset cases), the integration notes
 (`doc/integration.rst`), and the hand-off views, built and read back from
-the release database (F11).
+release 1.0's database (F11).
 
 Open:
 
-- **Port-register skew**: 59.4 ps at SS against 45.45 ps in F11, on the
-  sample port's registers (`signoff/pending`), so the design is not
-  signed off. It needs a clock-tree change and a rebuild.
-- **Margins**: setup at SS is +12.1 ps (into the solver's working memory,
-  whose setup check is derated) and hold at FF +3.0 ps (from `scan_in[1]`).
+- **Route memory**: F12's detailed route peaked at 32.65 GB by `time`
+  (the router's own peak 31,887 MB), over the 32 GB bar, against F11's
+  20.9 GB. Through its sixth iteration the router stayed under 20.5 GB,
+  as F11's did; the peak came in the seventh, the router's stubborn-tiles
+  iteration, which took 41 minutes and 31.9 GB to clear the 16 violations
+  that two guide-tile iterations had left (F11's took 1.2 minutes for 2).
+  The route took 2 h 28 min. Which nets those 16 were was not traced.
+- **Clock-wire estimate**: the flow passes `flow/set_rc.tcl` as
+  `SET_RC_TCL`, which the installed flow never reads, so placement, the
+  clock tree and its repair estimate clock wires at the platform's
+  51 ohm/um, not M5's 19 ohm/um (F12 record). Correcting it changes the
+  tree, so it waits for a rebuild. The clock-pin slew at TT rose from
+  41.8 ps to 51.9 ps, since the moved clock gates load nets higher up.
+- **Release**: F12's database has no release run and no hand-off views yet
+  (`make release`); release 1.0 and its views are F11's.
+- **Margins**: setup at SS is +23.5 ps (the solver's multiplier into its
+  rounding) and hold at FF +5.8 ps (a scan shift path in `u_array`).
 - **Route**: 56% of the first iteration's violations lie at the M9 straps'
   via stacks (`runs/d1_route_memory.rst`), left as they are, since a
   sparser stack needs a new drop analysis.
@@ -101,9 +113,9 @@ Open:
   kit has no antenna rules and no LVS deck, and every figure that goes
   through an SRAM is an estimate, since their views are typical only.
 - **Verification**: one mutant survives, on a bit that no legal picture
-  reaches, and the testbench's runs take 43 s against the 40 s that keeps
-  gate simulation and mutants short. The interface does not bound when the
-  first statistics beat arrives.
+  reaches, and the testbench's runs took 50 s in F12's sign-off run
+  against the 40 s that keeps gate simulation and mutants short. The
+  interface does not bound when the first statistics beat arrives.
 
 The ALF estimator flow (Known limits) gives these and the smaller limits
 with their figures.
