@@ -6,8 +6,9 @@ After release 1.0
 
 Run F12 (``runs/f12_release.rst``), ``make signoff`` from a clean checkout
 of ae72cb1, gave SIGNOFF PASS: its clock tree closes the port-register
-skew that release 1.0 left open (28.7 ps at SS against 45.45 ps). It is
-not a release: no ``signoff run --release``, ``make handoff`` or ``make
+skew that release 1.0 left open (28.7 ps at SS against 45.45 ps), and
+``signoff run --release`` on its database gave ``SIGNOFF PASS alf_est: 29
+passed`` (F12 record). It is not a release: no ``make handoff`` or ``make
 release`` has been made on its database, so the release and its views
 below are still F11's.
 

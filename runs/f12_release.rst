@@ -344,12 +344,22 @@ grouping of ``flow/report_timing.tcl`` (3,000 worst endpoints):
      - The write-data register into ``g_sram[1]``'s write data, with the
        SRAM hold check derated; unchanged.
 
+Release run
+-----------
+
+``signoff run signoff/alf_est.toml -j 6 --out build/signoff/release
+--release`` on F12's database, in F12's checkout at 0fb8334 with the
+record of the run above and an empty ``signoff/pending``, from 00:17 to
+01:10, beside ``.ci/run`` for its first 27 minutes::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS alf_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
-No release run (``signoff run --release``), ``make handoff`` or ``make
-release`` was made on F12's database, so release 1.0 and its views stay
-F11's. The SRAM figures are estimates, the DRC deck ran on 94 of the 468
+No ``make handoff`` or ``make release`` was made on F12's database, so
+release 1.0 and its views stay F11's. The SRAM figures are estimates, the DRC deck ran on 94 of the 468
 windows, and the kit has no antenna rules or LVS deck.
 
 Pictures

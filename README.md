@@ -27,9 +27,12 @@ SIGNOFF PASS alf_est: 28 passed; not applicable: frozen, antenna, rebuilt, level
 F12 closes F11's one miss, the port-register skew of `clk` at SS (59.4 ps
 against 45.45 ps in F11, 28.7 ps in F12): the clock tree now hangs the
 late clock gates of port registers higher up (ae72cb1). Its figures are
-recorded in `runs/signoff.csv`. Release 1.0 (`doc/release.rst`) is still
-F11's; no release run, `make handoff` or `make release` has been made on
-F12's database, so the hand-off views of record are F11's. The RTL and
+recorded in `runs/signoff.csv`. The release bars passed too: `signoff run
+--release` on F12's database, in its checkout at 0fb8334, gave `SIGNOFF
+PASS alf_est: 29 passed` (record 21 of 21). Release 1.0
+(`doc/release.rst`) is still F11's; no `make handoff` or `make release`
+has been made on F12's database, so the hand-off views of record are
+F11's. The RTL and
 the pin order are frozen.
 
 | Target | Limit | Measured | Run |
@@ -97,8 +100,8 @@ Open:
   51 ohm/um, not M5's 19 ohm/um (F12 record). Correcting it changes the
   tree, so it waits for a rebuild. The clock-pin slew at TT rose from
   41.8 ps to 51.9 ps, since the moved clock gates load nets higher up.
-- **Release**: F12's database has no release run and no hand-off views yet
-  (`make release`); release 1.0 and its views are F11's.
+- **Release**: F12's database passed the release bars but has no hand-off
+  views yet (`make handoff`); release 1.0 and its views are F11's.
 - **Margins**: setup at SS is +23.5 ps (the solver's multiplier into its
   rounding) and hold at FF +5.8 ps (a scan shift path in `u_array`).
 - **Route**: 56% of the first iteration's violations lie at the M9 straps'
