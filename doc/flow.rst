@@ -210,15 +210,15 @@ Known limits
   is an estimate, since their views are typical only.
 * The flow's final report reads its SPEF once for both corners, while the
   ECO stage reads it for each corner. The timing of record is sign-off's.
-* ``mk/flow.mk`` passes ``SET_RC_TCL=flow/set_rc.tcl`` for the clock-wire
-  estimate on M5 (19 ohm/um), but the installed flow's stages source
-  ``LAYER_PARASITICS_FILE`` or the platform's ``setRC.tcl`` and never read
-  ``SET_RC_TCL``, so placement, the clock tree and its repair estimate clock
-  wires at the platform's 51 ohm/um. The clock-gate balance of
-  ``flow/post_cts.tcl`` measures on that estimate, which put a gated port
+* Up to F12, ``mk/flow.mk`` passed ``flow/set_rc.tcl`` as ``SET_RC_TCL``,
+  which the installed flow never reads (its stages source
+  ``LAYER_PARASITICS_FILE`` or the platform's ``setRC.tcl``), so F11's and
+  F12's clock trees and their repair estimated clock wires at the
+  platform's 51 ohm/um, and the clock-gate balance put a gated port
   register 12.9 ps after the mean where the M5 estimate gives 27.6 ps (F12
-  record). Passing the file as ``LAYER_PARASITICS_FILE`` changes the tree,
-  so it waits for a rebuild.
+  record). The file is now passed as ``LAYER_PARASITICS_FILE``; on F12's
+  placement that gave a tree 36 ps shorter at SS and 1,806 fewer hold
+  buffers (trial T2, F14 record).
 * The clock tree needs 8,212 hold buffers (F5), most of them on shift paths
   where neighbouring flip-flops sit on different clock leaves.
 * The SDC sets no slew limit on clock paths, so no own clock-slew check is

@@ -434,12 +434,15 @@ tree's root buffer sits at that pin. The tree is built by
 ``clock_tree_synthesis`` from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells,
 with leaf clusters of at most 16 sinks within 40 um. The 142 clock gates get
 subtrees of their own, and the builder balances their latency against the
-free branches. ``flow/set_rc.tcl`` was meant to estimate clock wires with
+free branches. From the clock tree on, the stages estimate clock wires with
 the M5 resistance (19 ohm/um) in place of the platform's 51 ohm/um, since
-the tree routes on M4 to M7, but the installed flow's stages never read
-``SET_RC_TCL``, which ``mk/flow.mk`` passes: they source the platform's
-``setRC.tcl``, as the stage logs of F11 and F12 show, so the tree is built
-and repaired on the platform's estimate (F12 record).
+the tree routes on M4 to M7 (``flow/set_rc.tcl``, which ``mk/flow.mk`` passes
+as ``LAYER_PARASITICS_FILE``). Up to F12 the file was passed as
+``SET_RC_TCL``, which the installed flow never reads, so F11's and F12's
+trees were built and repaired on the platform's estimate (F12 record). On
+F12's placement the corrected estimate gave a tree 36 ps shorter at SS,
+1,806 fewer hold buffers and 8 clock-gate moves instead of 20 (trial T2,
+F14 record).
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 so that the builder puts them on no macro tree of their own

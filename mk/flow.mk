@@ -31,9 +31,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES)
 
-# From the clock tree on, clock wires are estimated on their own layers. The
-# platform sets SET_RC_TCL itself, so the file is given on the command line.
-ORFS_BACKEND = $(ORFS) NUM_CORES=$(FLOW_BACKEND_CORES) SET_RC_TCL=$(ROOT)/flow/set_rc.tcl
+# From the clock tree on, clock wires are estimated on their own layers
+# (flow/set_rc.tcl). The flow's loader sources LAYER_PARASITICS_FILE, or else
+# the platform's setRC.tcl; it never reads SET_RC_TCL, which this line gave
+# up to F12, so F11's and F12's trees were built on the platform's 51 ohm/um.
+ORFS_BACKEND = $(ORFS) NUM_CORES=$(FLOW_BACKEND_CORES) LAYER_PARASITICS_FILE=$(ROOT)/flow/set_rc.tcl
 
 # Later stages take the synthesized netlist as it is, so that an RTL change
 # during a run never starts a synthesis with their cell list

@@ -19,7 +19,9 @@ detailed-route memory trials on F9's global route), ``f10_hold_margin.rst``
 (F10, stopped in global routing), ``l1_frame_latency.rst`` (the frame
 latency at 4096 x 2176), ``f11_release.rst`` (F11, release 1.0) and
 ``f12_release.rst`` (the port-register clock balance, its trials, and F12,
-the first pass under the outline goal and the SRAM corner derates). From
+the first pass under the outline goal and the SRAM corner derates) and
+``f14_clock_estimate.rst`` (the route-memory diagnosis, trial T2 on the
+clock-wire estimate, F13 and F14). From
 F6 on, slack is sign-off's flat timing on the routed database.
 ``own_checks.rst`` shows the project's own checks failing on bad inputs.
 
@@ -225,6 +227,24 @@ F6 on, slack is sign-off's flat timing on the routed database.
      - 0
      - 33,978 after the first iteration, 0 after the seventh; 0 by sign-off's ``routing``, the deck clean in its 94 windows
      - 107,142 synthesized cells, 118,131 placed cells, 56.96% of the core
+   * - F13
+     - 3f191a4 clean checkout, ``make signoff``
+     - stopped in the clock-tree stage once T2 had shown a better tree; its placement matched F12's (``3_5_place_dp`` f223c1f744424e80ec7f)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - as F12 to placement
+   * - T2 trial
+     - 3f191a4 with the clock-wire estimate passed as ``LAYER_PARASITICS_FILE``; clock-tree stage from F12's placement, 4 threads
+     - clock tree
+     - +10.0 (flow)
+     - 0
+     - +12.2 (flow)
+     - not reached
+     - not routed
+     - 113,824 cells after the stage (F12: 117,430), 3,946 hold buffers (5,752); port registers -30.9 to +15.7 ps of the mean at SS (diagnostic)
 
 Detailed routing
 ----------------

@@ -93,13 +93,20 @@ Open:
   as F11's did; the peak came in the seventh, the router's stubborn-tiles
   iteration, which took 41 minutes and 31.9 GB to clear the 16 violations
   that two guide-tile iterations had left (F11's took 1.2 minutes for 2).
-  The route took 2 h 28 min. Which nets those 16 were was not traced.
-- **Clock-wire estimate**: the flow passes `flow/set_rc.tcl` as
-  `SET_RC_TCL`, which the installed flow never reads, so placement, the
-  clock tree and its repair estimate clock wires at the platform's
-  51 ohm/um, not M5's 19 ohm/um (F12 record). Correcting it changes the
-  tree, so it waits for a rebuild. The clock-pin slew at TT rose from
-  41.8 ps to 51.9 ps, since the moved clock gates load nets higher up.
+  That iteration tries each cluster of violations with up to 45 workers
+  and holds a batch's workers until the batch ends, so its memory follows
+  the number of violations left, which the flow does not bound. All 16
+  were signal wires against the pads of the M9 straps' via stacks in
+  `u_window`, beside the line buffer (`runs/f14_clock_estimate.rst`).
+- **Clock-wire estimate**: up to F12 the flow passed `flow/set_rc.tcl` as
+  `SET_RC_TCL`, which the installed flow never reads, so F12's clock tree
+  and its repair estimated clock wires at the platform's 51 ohm/um, not
+  M5's 19 ohm/um. The flow now passes it as `LAYER_PARASITICS_FILE`; on
+  F12's placement that gave a tree 36 ps shorter and 1,806 fewer hold
+  buffers (trial T2, `runs/f14_clock_estimate.rst`). The figures above are
+  F12's, built before the change. The clock-pin slew at TT rose from
+  41.8 ps in F11 to 51.9 ps in F12, since the moved clock gates load nets
+  higher up.
 - **Release**: F12's database passed the release bars but has no hand-off
   views yet (`make handoff`); release 1.0 and its views are F11's.
 - **Margins**: setup at SS is +23.5 ps (the solver's multiplier into its
