@@ -126,8 +126,14 @@ proc route_eco_faster {master} {
     return ""
   }
   set name $base$next
+  # A swap keeps the cell and changes only its threshold voltage, so a
+  # pattern that the present cell matches too does not bar it: the scan
+  # flip-flops (SDF*) are kept from the repair steps, since the flow puts
+  # them in by its own swap, not from a change of their threshold voltage.
+  # F14's one slew miss was on the QN net of an SDFHx1 that this rule had
+  # left at LVT (325.5 ps against 320 at SS; 282.7 ps with the SLVT cell).
   foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern $name] && ![string match $pattern $master]} {
       return ""
     }
   }
