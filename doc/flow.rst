@@ -144,6 +144,23 @@ skew at 28.7 ps at SS, and every own check passed. Its route peaked at
 Every figure of the README's table comes from F12's sign-off run or its
 own checks, except the frame latencies, which ``make frame-latency`` and
 the bench's ``solve`` run print, and the hand-off views, which are F11's.
+F12's figures are now superseded by F14 ECO's.
+
+F14
+---
+
+F14 (F14 record) is ``make signoff`` from a clean checkout of f2b24b7,
+whose stages from the clock tree on estimate clock wires on M5, as
+``flow/set_rc.tcl`` meant (``LAYER_PARASITICS_FILE``). Its tree is 36 ps
+shorter at SS than F12's, with 1,806 fewer hold buffers, and its route
+reached 0 violations after seven iterations with a peak of 23.80 GB by
+``time``, under the 32 GB bar. Its sign-off failed one pin's slew at SS
+(325.5 ps against 320), on a scan flip-flop's output that the ECO stage
+could not swap to SLVT. 213e13b lets it, and ``make signoff`` in F14's
+checkout moved to 213e13b re-ran the flow from the ECO stage on F14's
+routed database (F14 ECO): SIGNOFF PASS, 28 checks, and every own check passed. Every figure of the README's table
+comes from F14 ECO's sign-off run or its own checks, except the frame
+latencies and the route's peak and overflow, which are F14's.
 
 Sign-off and hand-off
 ---------------------
@@ -201,9 +218,16 @@ checks the generated cases against their generator.
 Known limits
 ------------
 
-* Setup at SS is +23.5 ps, from the solver's multiplier into its rounding
-  register, and hold at FF +5.8 ps, on a scan shift path in ``u_array``
-  (F12 record).
+* Setup at SS is +20.2 ps, from ``flt_ready`` into the filter stream's
+  data word, hold at FF +3.9 ps, from ``smp_data[41]`` into
+  ``u_window/beat[41]``, and the worst slew 317.5 ps at SS against 320 ps,
+  in ``u_merge``'s group sum (F14 record).
+* The detailed router's stubborn-tiles iteration holds up to 45 workers
+  for each cluster of the violations left until its batch ends, so the
+  route's peak follows how many violations reach it: 32.65 GB for F12's
+  16 and 23.80 GB for F14's 12 in four places (F14 record). The flow does
+  not bound that number, and every one of those violations lay at an M9
+  strap's via-stack pad.
 * The DRC deck ran on 94 of the die's 468 windows. The kit has no antenna
   rules (``antenna`` is not applicable) and no LVS deck, so ``lvs`` traces
   metal and vias to the cells' pins. Every figure that goes through an SRAM
@@ -218,7 +242,7 @@ Known limits
   register 12.9 ps after the mean where the M5 estimate gives 27.6 ps (F12
   record). The file is now passed as ``LAYER_PARASITICS_FILE``; on F12's
   placement that gave a tree 36 ps shorter at SS and 1,806 fewer hold
-  buffers (trial T2, F14 record).
+  buffers (trial T2, F14 record), and F14 is the first build with it.
 * The clock tree needs 8,212 hold buffers (F5), most of them on shift paths
   where neighbouring flip-flops sit on different clock leaves.
 * The SDC sets no slew limit on clock paths, so no own clock-slew check is

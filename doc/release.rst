@@ -5,12 +5,15 @@ After release 1.0
 -----------------
 
 Run F12 (``runs/f12_release.rst``), ``make signoff`` from a clean checkout
-of ae72cb1, gave SIGNOFF PASS: its clock tree closes the port-register
-skew that release 1.0 left open (28.7 ps at SS against 45.45 ps), and
-``signoff run --release`` on its database gave ``SIGNOFF PASS alf_est: 29
-passed`` (F12 record). It is not a release: no ``make handoff`` or ``make
-release`` has been made on its database, so the release and its views
-below are still F11's.
+of ae72cb1, gave SIGNOFF PASS and closed the port-register skew that
+release 1.0 left open (28.7 ps at SS against 45.45 ps), and ``signoff run
+--release`` on its database gave ``SIGNOFF PASS alf_est: 29 passed``. Run
+F14 ECO (``runs/f14_clock_estimate.rst``) then gave SIGNOFF PASS on the
+flow with the clock-wire estimate on M5 (f2b24b7 to detailed routing,
+213e13b from the ECO stage on), and ``make handoff`` wrote its views and
+read them back. Neither is a release: no ``signoff run --release`` has
+been made on F14 ECO's database and no release commit names either, so
+the release and its views below are still F11's.
 
 Release 1.0
 -----------

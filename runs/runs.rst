@@ -245,6 +245,24 @@ F6 on, slack is sign-off's flat timing on the routed database.
      - not reached
      - not routed
      - 113,824 cells after the stage (F12: 117,430), 3,946 hold buffers (5,752); port registers -30.9 to +15.7 ps of the mean at SS (diagnostic)
+   * - F14
+     - f2b24b7 clean checkout, ``make signoff``
+     - GDS; sign-off stopped after 14 checks had passed and ``electrical`` had failed (one pin's slew at SS, 325.5 ps against 320)
+     - +8.8 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0 after 3 extra iterations
+     - 34,053 after the first iteration, 0 after the seventh
+     - 107,142 synthesized cells; placement as F12's
+   * - F14 ECO
+     - F14's routed database through the ECO stage of 213e13b (``make signoff`` in F14's checkout moved to 213e13b)
+     - GDS; SIGNOFF PASS, 28 checks; every own check passed; hand-off views read back
+     - +20.2 (sign-off, SS)
+     - 0
+     - +3.9 (sign-off, FF)
+     - as F14
+     - as F14; 0 by sign-off's ``routing``, the deck clean in its 94 windows
+     - 107,142 synthesized cells, 114,436 placed cells, 56.33% of the core; 1 flip-flop swapped to SLVT
 
 Detailed routing
 ----------------
@@ -298,3 +316,9 @@ are those that the router ran before its violations reached 0.
      - 7
      - 2 h 28 min
      - 32,651,920 kB (over the 32 GB bar, in the stubborn-tiles iteration)
+   * - F14
+     - jemalloc, 1.14 um
+     - 34,053
+     - 7
+     - 2 h 34 min
+     - 23,802,848 kB (router's count 23,245 MB, in the stubborn-tiles iteration on 12 violations)
