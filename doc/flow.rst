@@ -162,6 +162,18 @@ routed database (F14 ECO): SIGNOFF PASS, 28 checks, and every own check passed. 
 comes from F14 ECO's sign-off run or its own checks, except the frame
 latencies and the route's peak and overflow, which are F14's.
 
+F15
+---
+
+F15 (F15 record) is ``make signoff`` from a clean checkout of 09c7c58,
+which holds every change of F14 ECO. Every stage, the sign-off run and
+the own checks ran at that one commit, and gave SIGNOFF PASS with every
+own check passed. Its databases, netlist and parasitics are byte for byte
+F14 ECO's, so the flow repeats its stages exactly at its pinned thread
+counts, and its route peaked at 23.89 GB by ``time``. Every figure of the
+README's table now comes from F15's sign-off run or its own checks, except
+the frame latencies. F15's database is release 2.0's.
+
 Sign-off and hand-off
 ---------------------
 
@@ -225,7 +237,8 @@ Known limits
 * The detailed router's stubborn-tiles iteration holds up to 45 workers
   for each cluster of the violations left until its batch ends, so the
   route's peak follows how many violations reach it: 32.65 GB for F12's
-  16 and 23.80 GB for F14's 12 in four places (F14 record). The flow does
+  16 and 23.80 GB for F14's 12 in four places (F14 record), and 23.89 GB
+  for F15's same 12 (F15 record). The flow does
   not bound that number, and every one of those violations lay at an M9
   strap's via-stack pad.
 * The DRC deck ran on 94 of the die's 468 windows. The kit has no antenna

@@ -9,11 +9,13 @@ edge. The ports and their behaviour are specified in the ALF estimator
 interface, and the views that you place and time are written by ``make
 handoff``.
 
-Every figure below comes from run F11, the release 1.0 build of the frozen
-RTL, and its sign-off report, unless a row says otherwise. F11's sign-off
-failed one item, the port-register skew of ``clk`` at SS (see Clocks,
-resets and modes), so the block is not signed off. A figure marked as an
-estimate rests on the SRAM views, which have a typical corner only.
+Every figure below comes from the database of run F14 ECO and its
+sign-off report, unless a row says otherwise. That sign-off gave SIGNOFF
+PASS (28 checks) with nothing pending, and the release bars passed on the
+same database (29 checks, record 21 of 21). Run F15, the clean build of
+one commit that release 2.0 carries, rebuilt that database byte for byte
+and repeated every figure of its sign-off. A figure marked as an estimate
+rests on the SRAM views, which have a typical corner only.
 
 Outline and pins
 ----------------
@@ -122,13 +124,16 @@ room:
      - Signal, clock and rails
      - Nothing
 
-The track counts were taken from F9's final DEF, with a 0.04 um wire and
-0.04 um spacing on the 0.08 um track grid. A chip supply strap on M8 must
+The track counts were taken from F9's final DEF, whose power grid and
+tracks F14 ECO's DEF repeats exactly, with a 0.04 um wire and 0.04 um
+spacing on the 0.08 um track grid. A chip supply strap on M8 must
 never cross the block, because the pads of both nets lie under it.
 
 The abstract that ``make handoff`` writes (``write_abstract_lef
--bloat_occupied_layers``) obstructs every layer from M1 to M9 over the
-whole block. A router that reads it therefore routes nothing over the block.
+-bloat_occupied_layers``) obstructs every layer from M1 to M9 from the
+origin to 254.718 um x 170.033 um, which leaves strips of 2.05 um along
+the east edge and 1.15 um along the north edge open. A router that reads
+it therefore routes nothing over the block but those strips.
 To use the M8 and M9 tracks above, you need an abstract that obstructs only
 the block's own shapes on M8 and M9, which ``make handoff`` does not write
 yet.
@@ -202,7 +207,7 @@ The supply pins are the block's M9 straps, 0.5 um wide:
    * - VSS
      - 32
      - 3.802 + 8k um, k = 0 to 31
-     - 2.12 to 169.06 um
+     - 2.12 to 169.06 um (to 169.029 um on 12 of them)
    * - VDD
      - 31
      - 7.802 + 8k um, k = 0 to 30
@@ -215,14 +220,14 @@ The supply pins are the block's M9 straps, 0.5 um wide:
 
 The block's static drop adds to the drop of the chip's grid, so the chip
 gets what the block leaves of the 3% limit. On the workload at TT (0.7 V)
-the block draws 87.54 mW, about 125 mA a rail.
+the block draws 87.09 mW, about 124 mA a rail.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 45 15 30
 
    * - Rail
-     - Block's drop from its pins (F11 sign-off, estimate)
+     - Block's drop from its pins (F14 ECO sign-off, estimate)
      - Limit
      - Left for the chip's grid
    * - VSS
@@ -238,10 +243,10 @@ Note that sign-off took each strap as an ideal source over its whole
 length. A strap fed only at its ends adds its own drop. The kit's M9 has
 about 0.4 ohm a square, so a strap of 167 um has about 130 ohm from end to
 end, and its share of the current (about 4 mA) would drop some 60 mV at the
-middle. That is a hand estimate, not a run, but it is a hundred times the
-0.6 mV left. The chip's grid must therefore reach every strap of both nets
-along its length, from the Pad layer through V9, at a density that its own
-analysis sets against the shares above.
+middle. That is a hand estimate, not a run, but it is far above the
+1.3 mV that VDD leaves. The chip's grid must therefore reach every strap of
+both nets along its length, from the Pad layer through V9, at a density
+that its own analysis sets against the shares above.
 
 SRAMs and power
 ---------------
@@ -285,8 +290,8 @@ each macro:
      -
      - 17.5
 
-Power of the block on the sustained workload (95.8 us, 8.38 uJ), function
-mode at TT, from F11's sign-off:
+Power of the block on the sustained workload (95.8 us, 8.34 uJ), function
+mode at TT, from the sign-off of F14 ECO:
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +303,13 @@ mode at TT, from F11's sign-off:
        and the figures above, 17.5 mW
      - 45.02
    * - Sequential cells
-     - 20.69
+     - 20.72
    * - Clock network
-     - 13.02
+     - 13.01
    * - Combinational logic
-     - 8.82
+     - 8.34
    * - Total (estimate), 1.01 mW of it leakage
-     - 87.54
+     - 87.09
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out.
@@ -318,7 +323,7 @@ Timing of a real memory
 
 A memory that replaces one of the macros must meet, at its own pins and
 at every corner, the limits below. They come from
-``scripts/sram_timing_table.tcl`` on the release database (F11), at SS
+``scripts/sram_timing_table.tcl`` on F14 ECO's database, at SS
 for setup and FF for hold, with the constraints' SRAM derates (1.62 late
 and 0.63 early on clock to output, 1.62 on both checks). Each limit is
 the view's derated figure moved by the slack that the block leaves, so
@@ -337,46 +342,46 @@ what the fakeram view, derated, leaves.
      - Hold window at FF, at most (ps), tightest group
    * - ``u_flush/g_sram[0].u_sram``
      - ``fakeram_256x128``
-     - 847.1 (slack +494.0)
-     - 40.8 (slack +96.5)
-     - 223.3, address (slack +142.3)
-     - 93.3, write data (slack +12.3)
+     - 845.9 (slack +492.7)
+     - 39.0 (slack +98.4)
+     - 222.2, address (slack +141.2)
+     - 96.2, chip select (slack +15.2)
    * - ``u_flush/g_sram[1].u_sram``
      - ``fakeram_256x128``
-     - 835.5 (slack +482.4)
-     - 43.2 (slack +94.2)
-     - 173.3, address (slack +92.3)
-     - 89.6, write data (slack +8.6)
+     - 834.8 (slack +481.7)
+     - 42.1 (slack +95.3)
+     - 172.0, address (slack +91.0)
+     - 109.7, address (slack +28.7)
    * - ``u_flush/g_sram[2].u_sram``
      - ``fakeram_256x128``
-     - 826.1 (slack +472.9)
-     - 32.4 (slack +104.9)
-     - 165.2, address (slack +84.2)
-     - 86.4, write enable (slack +5.4)
+     - 823.9 (slack +470.8)
+     - 30.2 (slack +107.2)
+     - 164.3, address (slack +83.3)
+     - 91.4, address (slack +10.4)
    * - ``u_flush/g_sram[3].u_sram``
      - ``fakeram_256x128``
-     - 833.9 (slack +480.7)
-     - 36.5 (slack +100.9)
-     - 153.3, address (slack +72.3)
-     - 102.3, write data (slack +21.3)
+     - 831.6 (slack +478.4)
+     - 34.4 (slack +103.0)
+     - 153.2, address (slack +72.2)
+     - 97.9, write enable (slack +16.9)
    * - ``u_merge/u_cost``
      - ``fakeram_256x64``
-     - 836.9 (slack +483.7)
-     - 8.0 (slack +129.3)
-     - 203.2, write data (slack +122.2)
-     - 98.2, write data (slack +17.2)
+     - 835.5 (slack +482.3)
+     - 7.7 (slack +129.6)
+     - 209.7, write data (slack +128.7)
+     - 95.7, address (slack +14.7)
    * - ``u_solver/u_work``
      - ``fakeregfile_64x64``
-     - 833.5 (slack +480.4)
-     - 27.0 (slack +110.4)
-     - 93.1, read enable (slack +12.1)
-     - 94.3, write data (slack +13.3)
+     - 829.9 (slack +476.8)
+     - 24.0 (slack +113.3)
+     - 121.0, read enable (slack +40.0)
+     - 95.6, write data (slack +14.6)
    * - ``u_window/u_line_buffer``
      - ``fakeregfile_128x64``
-     - 844.4 (slack +491.2)
-     - 9.3 (slack +128.1)
-     - 294.5, write data (slack +213.5)
-     - 101.2, read address (slack +20.2)
+     - 845.5 (slack +492.3)
+     - 10.4 (slack +126.9)
+     - 330.5, write data (slack +249.5)
+     - 110.9, write enable (slack +29.9)
 
 Clock to output is 218 ps in every view, so 353.2 ps late and 137.3 ps
 early after the derates. Both check windows of the views are 50 ps, 81 ps
@@ -414,36 +419,34 @@ insertion delays, and the chip's tree must balance the ``clk`` and
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - F11 sign-off
+   * - F14 ECO sign-off
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival
-     - 365 ps
-     - 269 ps
-     - 215 ps
+     - 348 ps
+     - 261 ps
+     - 212 ps
    * - ``clk`` port registers from the mean (limit 45.45 ps)
-     - 59.4 ps, over the limit at 55 registers
-     - 41.9 ps
-     - 32.5 ps
+     - 26.7 ps
+     - 20.9 ps
+     - 18.7 ps
    * - ``cfg_clk`` mean arrival
      - 99 ps
      - 71 ps
-     - 56 ps
+     - 55 ps
    * - ``cfg_clk`` port registers from the mean (limit 250 ps)
-     - 2.8 ps
-     - 3.0 ps
-     - 3.0 ps
+     - 2.4 ps
+     - 2.5 ps
+     - 2.6 ps
 
-The registers over the limit at SS are the sample port's ``u_window/beat``
-registers, whose leaf of the tree is up to 59.4 ps later than the mean
-(``signoff/pending``). Their input budget of 364 ps still holds with the
-block's timing, but the chip sees a port whose capture is later than the
-port budget assumes by up to 14 ps.
+Every port register takes its clock within the limit at every corner. The
+farthest from the mean at SS is the sample port's ``u_window/beat[0]``,
+26.7 ps before it.
 
 The timing views give the same trees as clock-tree paths: at SS,
-250 ps to 428 ps for ``clk`` and 72 ps to 89 ps for ``cfg_clk``, at FF
-154 ps to 237 ps and 42 ps to 53 ps (F9, ``make handoff``).
+270 ps to 435 ps for ``clk`` and 72 ps to 87 ps for ``cfg_clk``, at FF
+168 ps to 250 ps and 43 ps to 51 ps (F14 ECO, ``make handoff``).
 
 Both resets are asynchronous inputs, active low. Each is synchronized by
 two flip-flops of its own clock and resets that domain synchronously, so
@@ -508,23 +511,23 @@ clock, so the two shift clocks need no fixed phase.
 
    * - Chain
      - Clock
-     - Flip-flops (F9)
+     - Flip-flops
      - Output
    * - 0
      - ``clk``
      - 1,258
      - true
-   * - 1 to 10
+   * - 1 to 9
      - ``clk``
      - 1,259 each
      - inverted
-   * - 11
+   * - 10
      - ``clk``
      - 1,260
      - true
-   * - 12
+   * - 11 and 12
      - ``clk``
-     - 1,259
+     - 1,259 each
      - inverted
    * - 13
      - ``clk``
@@ -544,7 +547,7 @@ flip-flops (``SDFH``) have only an inverting output, so a chain returns its
 input inverted once for each flip-flop, and a chain of odd length returns
 it inverted. The order of each chain is written by ``flow/scan_stitch.tcl``
 to ``scan_chains.txt`` in the flow's reports, and ``make scan-shift``
-shifted a random stream through every chain of F9's final netlist. The
+shifted a random stream through every chain of F14 ECO's final netlist. The
 chain order is not among the views yet.
 
 Port budgets
@@ -624,9 +627,13 @@ At the boundary you must time the following:
 Paths between ``clk`` and ``cfg_clk`` need no timing at the chip, because
 every crossing inside the block is synchronized or held by a handshake.
 
-F11's boundary paths met these budgets with the smallest slack on an
-output path (+62.1 ps at SS, ``u_flush/read_select[0]`` to ``sto_tvalid``)
-and on an output hold path (+47.0 ps at FF, into ``scan_out[13]``).
+F14 ECO's boundary paths met these budgets. At SS the smallest setup
+slack was +20.2 ps on an input path (``flt_ready`` into
+``u_out/flt_data[23]``) and +52.3 ps on an output path
+(``u_flush/read_select[0]`` to ``sto_tvalid``). At FF the smallest hold
+slack was +3.9 ps on an input path (``smp_data[41]`` into
+``u_window/beat[41]``) and +40.3 ps on an output path (into
+``scan_out[9]``).
 
 Views
 -----
@@ -651,7 +658,7 @@ step:
        both corners
    * - ``alf_est.lef``
      - Abstract: outline, signal pins, the M9 supply pins, and obstructions
-       of M1 to M9 over the whole block (``write_abstract_lef
+       of M1 to M9 over all but the east and north strips (``write_abstract_lef
        -bloat_occupied_layers``)
    * - ``alf_est_func.sdc``, ``alf_est_shift.sdc``
      - Constraints of each mode, with every port budget resolved against a
@@ -704,7 +711,7 @@ The resolved SDC files still refer port budgets to internal register pins
 the netlist and SPEF, and the clocks and exceptions alone with the views.
 
 These figures rest on the SRAMs' typical-only views and are estimates: the
-SRAM power of 45.0 mW and the block's 87.54 mW, the static drops of 2.20%
+SRAM power of 45.0 mW and the block's 87.09 mW, the static drops of 2.20%
 and 2.82% and so the chip's shares, the timing of every path through an
 SRAM in the constraints and the timing views, and the SRAM timing table
-when it is added.
+above.

@@ -1,19 +1,93 @@
 ALF estimator releases
 ======================
 
-After release 1.0
------------------
+Release 2.0
+-----------
 
-Run F12 (``runs/f12_release.rst``), ``make signoff`` from a clean checkout
-of ae72cb1, gave SIGNOFF PASS and closed the port-register skew that
-release 1.0 left open (28.7 ps at SS against 45.45 ps), and ``signoff run
---release`` on its database gave ``SIGNOFF PASS alf_est: 29 passed``. Run
-F14 ECO (``runs/f14_clock_estimate.rst``) then gave SIGNOFF PASS on the
-flow with the clock-wire estimate on M5 (f2b24b7 to detailed routing,
-213e13b from the ECO stage on), and ``make handoff`` wrote its views and
-read them back. Neither is a release: no ``signoff run --release`` has
-been made on F14 ECO's database and no release commit names either, so
-the release and its views below are still F11's.
+Release 2.0 is the commit that follows 09c7c58 and names the release in
+its message. Its database is run F15's (``runs/f15_one_commit.rst``):
+``make signoff`` from a clean checkout of 09c7c58 built the design to
+GDS, ran ``signoff run signoff/alf_est.toml --record`` and the own checks,
+and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS alf_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed. The release commit differs from 09c7c58 only in
+records and documents, none of which the flow reads, and
+``runs/signoff.csv`` is unchanged.
+
+F15's routed and final databases, netlist and parasitics are byte for
+byte those of run F14 ECO (``runs/f14_clock_estimate.rst``), and its GDS
+is equal object for object (``strmcmp``), since the flow repeats its
+stages exactly at its pinned thread counts. The release bars were applied to F14 ECO's copy, in F14
+ECO's checkout at 213e13b against F14 ECO's record, while F15 ran:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS alf_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No release run was made on F15's own copy. ``make handoff -o finish`` in
+F15's checkout wrote the views below from F15's database and read them
+back in 18 min 48 s, beside F15's sign-off run. Every view equals F14
+ECO's byte for byte, apart from the dates in the GDS and SPEF headers.
+
+After release 1.0, run F12 (``runs/f12_release.rst``) closed the
+port-register skew that release 1.0 left open, and run F14 ECO gave
+SIGNOFF PASS with the clock wires estimated on M5, but neither was a clean
+build of one commit.
+
+Handed over
+~~~~~~~~~~~
+
+``make handoff`` writes these files into ``build/handoff/``. The ALF
+estimator integration notes say how to place the block, feed it and time
+it against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``alf_est.gds``
+     - Layout of the block. The seven SRAMs are outlines only.
+   * - ``alf_est.lef``
+     - Abstract: outline, pins and the M9 supply straps
+   * - ``alf_est.v``, ``alf_est.spef``
+     - Routed netlist and its parasitics
+   * - ``alf_est_func.sdc``, ``alf_est_shift.sdc``
+     - Constraints of each mode with the port budgets resolved
+   * - ``alf_est_<mode>_<corner>_late.lib``, ``..._early.lib``
+     - Timing views of the function and shift modes at SS and FF, with OCV
+
+``make handoff -o finish`` in F15's checkout wrote them, and ``make
+handoff-check`` read every view back in sessions of their own and passed
+on every view (1,764 flat figures in each function-mode view and 1,770 in
+each shift-mode view, each within 0.01 ps). ``make
+handoff-check-bad`` then failed each faulty copy.
+
+Not handed over, or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs are the kit's fakeram and fakeregfile views, which have no
+  layout and a typical corner only. Every figure through an SRAM (its
+  paths, its power, the static drop) is an estimate, and a real memory
+  must meet the timing table in the integration notes.
+- The kit has no antenna rules and no LVS deck, so sign-off's ``antenna``
+  is not applicable and its ``lvs`` traces metal and vias to the cells'
+  pins. The DRC deck ran on 94 of the die's 468 windows.
+- The timing views are moved onto the flat figures that the view sessions
+  measured, so the read-back shows that they carry those figures, not a
+  second model. Their clock-insertion figures are not checked, and their
+  input figures assume an ideal edge at the port.
+- The scan chain order (``scan_chains.txt`` of the flow's reports) is not
+  among the views.
+- The interface leaves the first statistics beat unbounded in time (the
+  rate rule counts from the first rise of ``sti_tready``), so the frame
+  latency of 296,622 cycles at 4096 x 2176 holds for a DMA that offers it
+  at once.
 
 Release 1.0
 -----------
@@ -48,51 +122,3 @@ The release run, under whose bars an open item fails, gave:
 The release goes on from F11's database, the best routed one: F9's, the
 last signed off, misses hold at ten SRAM input groups under the SRAM
 corner derates.
-
-Handed over
-~~~~~~~~~~~
-
-``make handoff`` writes these files into ``build/handoff/``. The ALF
-estimator integration notes say how to place the block, feed it and time
-it against them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Content
-   * - ``alf_est.gds``
-     - Layout of the block. The seven SRAMs are outlines only.
-   * - ``alf_est.lef``
-     - Abstract: outline, pins and the M9 supply straps
-   * - ``alf_est.v``, ``alf_est.spef``
-     - Routed netlist and its parasitics
-   * - ``alf_est_func.sdc``, ``alf_est_shift.sdc``
-     - Constraints of each mode with the port budgets resolved
-   * - ``alf_est_<mode>_<corner>_late.lib``, ``..._early.lib``
-     - Timing views of the function and shift modes at SS and FF, with OCV
-
-``make handoff -o finish`` in F11's checkout wrote them in 15 minutes, and
-``make handoff-check`` read every view back in sessions of their own and
-passed on every view, and ``make handoff-check-bad`` failed each faulty copy.
-
-Not handed over, or not checked
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The SRAMs are the kit's fakeram and fakeregfile views, which have no
-  layout and a typical corner only. Every figure through an SRAM (its
-  paths, its power, the static drop) is an estimate, and a real memory
-  must meet the timing table in the integration notes.
-- The kit has no antenna rules and no LVS deck, so sign-off's ``antenna``
-  is not applicable and its ``lvs`` traces metal and vias to the cells'
-  pins. The DRC deck ran on 94 of the die's 468 windows.
-- The timing views are moved onto the flat figures that the view sessions
-  measured, so the read-back shows that they carry those figures, not a
-  second model. Their clock-insertion figures are not checked, and their
-  input figures assume an ideal edge at the port.
-- The scan chain order (``scan_chains.txt`` of the flow's reports) is not
-  among the views.
-- The interface leaves the first statistics beat unbounded in time (the
-  rate rule counts from the first rise of ``sti_tready``), so the frame
-  latency of 296,622 cycles at 4096 x 2176 holds for a DMA that offers it
-  at once.

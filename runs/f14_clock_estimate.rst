@@ -1,7 +1,7 @@
 F14: the clock-wire estimate, and the route's memory
 ====================================================
 
-Issue 14 had two parts left open after F12: F12's detailed route peaked
+Two points stood open after F12: F12's detailed route peaked
 at 32.65 GB by ``time``, over the 32 GB bar, and F12's build and sign-off
 step did not run from one commit. This record gives the diagnosis of the
 route's peak, trial T2 on the flow's clock-wire estimate, the runs F13
@@ -401,8 +401,9 @@ Not checked
 No clean build of 213e13b has been made: F14 ECO's stages up to detailed
 routing are F14's, from f2b24b7, and 213e13b changes only the ECO stage
 (``flow/route_eco.tcl``), ``.ci/install`` and documents, none of which
-those stages read. No ``signoff run --release`` has been made on F14
-ECO's database, so release 1.0 stays F11's. The route's peak was measured
+those stages read. No ``signoff run --release`` had been made on F14
+ECO's database when this record was written; the F15 record gives the
+release run made on it later, and F15, the clean build of one commit. The route's peak was measured
 on F14 alone; the model of the stubborn iteration's memory (about 0.1 GB
 a worker, 45 workers a cluster) comes from F11's, F12's and F14's logs
 and was not run at other gcell sizes. The SRAM figures are estimates, the

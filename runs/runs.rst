@@ -21,7 +21,8 @@ latency at 4096 x 2176), ``f11_release.rst`` (F11, release 1.0) and
 ``f12_release.rst`` (the port-register clock balance, its trials, and F12,
 the first pass under the outline goal and the SRAM corner derates) and
 ``f14_clock_estimate.rst`` (the route-memory diagnosis, trial T2 on the
-clock-wire estimate, F13 and F14). From
+clock-wire estimate, F13 and F14) and ``f15_one_commit.rst`` (F15, the
+sign-off of one commit, and the release run on F14 ECO's database). From
 F6 on, slack is sign-off's flat timing on the routed database.
 ``own_checks.rst`` shows the project's own checks failing on bad inputs.
 
@@ -263,6 +264,15 @@ F6 on, slack is sign-off's flat timing on the routed database.
      - as F14
      - as F14; 0 by sign-off's ``routing``, the deck clean in its 94 windows
      - 107,142 synthesized cells, 114,436 placed cells, 56.33% of the core; 1 flip-flop swapped to SLVT
+   * - F15
+     - 09c7c58 clean checkout, ``make signoff``
+     - GDS; SIGNOFF PASS, 28 checks; every own check passed; hand-off views read back
+     - +20.2 (sign-off, SS)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0 after 3 extra iterations
+     - 34,053 after the first iteration, 0 after the seventh; 0 by sign-off's ``routing``, the deck clean in its 94 windows
+     - 107,142 synthesized cells, 114,436 placed cells, 56.33% of the core; every database byte for byte F14 ECO's
 
 Detailed routing
 ----------------
@@ -322,3 +332,9 @@ are those that the router ran before its violations reached 0.
      - 7
      - 2 h 34 min
      - 23,802,848 kB (router's count 23,245 MB, in the stubborn-tiles iteration on 12 violations)
+   * - F15
+     - jemalloc, 1.14 um
+     - 34,053
+     - 7
+     - 2 h 53 min
+     - 23,888,416 kB (router's count 23,329 MB, in the stubborn-tiles iteration on 12 violations); the same routed database as F14's

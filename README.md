@@ -9,62 +9,58 @@ programming, solves one filter a group in 48-bit fixed point, and decides
 the per-CTU on/off flags. It is one flat block on ASAP7 at 1.1 GHz with 7
 SRAM macros, and the chip carries two of them, one on each pipe.
 
-![routed layout of F14 ECO, cells coloured by unit, with the SRAMs and pin groups labelled](runs/f14_units.png)
+![routed layout of F15, the same database as F14 ECO, cells coloured by unit, with the SRAMs and pin groups labelled](runs/f14_units.png)
 
 ## Status
 
-**Signed off.** Run F14 ECO (`runs/f14_clock_estimate.rst`) gave SIGNOFF
-PASS with an empty `signoff/pending`:
+**Signed off.** Run F15 (`runs/f15_one_commit.rst`), `make signoff` from a
+clean checkout of 09c7c58, built the design to GDS, gave SIGNOFF PASS with
+an empty `signoff/pending`, and every own check passed:
 
 ```
 SIGNOFF PASS alf_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-F14 was `make signoff` from a clean checkout of f2b24b7, whose clock tree
-and repair estimate clock wires on M5 as intended (up to F12 the flow read
-the platform's 51 ohm/um). It built the design to GDS, with its detailed
-route at a peak of 23.80 GB by `time` (F12: 32.65 GB), and its sign-off
-failed one pin's slew at SS (325.5 ps against 320 ps), which the ECO stage
-had left because it would not swap a scan flip-flop's threshold voltage.
-213e13b lets it; `make signoff` in the same checkout, moved to 213e13b,
-re-ran the flow from the ECO stage on F14's routed database, which swapped
-that flip-flop to SLVT (282.7 ps), and ran the complete sign-off and the
-own checks. The stages up to detailed routing read no file that 213e13b
-changes, but no clean build of 213e13b has been made, so the sign-off is
-again of a build made by two commits. Its figures are recorded in
-`runs/signoff.csv`, and `make handoff` wrote the views from F14 ECO's
-database and read them back. No release run (`signoff run --release`) has
-been made on it, so release 1.0 (`doc/release.rst`) is still F11's. The
-RTL and the pin order are frozen.
+Every stage, the sign-off run and the own checks ran at that one commit.
+Its detailed route peaked at 23.89 GB by `time`, under the 32 GB bar. Its
+routed and final databases, netlist and parasitics are byte for byte those
+of run F14 ECO (`runs/f14_clock_estimate.rst`), which had been built by two
+commits (f2b24b7 to detailed routing, 213e13b from the ECO stage on), so
+F15's figures equal F14 ECO's and the table below names F15. The release
+bars (`signoff run --release`) passed on F14 ECO's copy of the same
+database (29 checks, the record 21 of 21), and `make handoff` wrote the
+views from F15's database and read them back. This commit is release 2.0
+on F15's database (`doc/release.rst`), and the README's figures come from
+F15 at 09c7c58. The RTL and the pin order are frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, 4 CTUs at 18 lanes | 73,728 cycles for 24,576 samples (54/18 cycles a sample) | 73,728 cycles, shortfall 0 | F14 ECO sign-off `bench` |
-| Longest solve over a pass | 1,500 cycles, at least 16 solves | 1,060 cycles over 152 solves | F14 ECO sign-off `bench` |
+| Sustained rate, 4 CTUs at 18 lanes | 73,728 cycles for 24,576 samples (54/18 cycles a sample) | 73,728 cycles, shortfall 0 | F15 sign-off `bench` |
+| Longest solve over a pass | 1,500 cycles, at least 16 solves | 1,060 cycles over 152 solves | F15 sign-off `bench` |
 | Frame latency, 4096 x 2176 (64 x 34 CTUs), slowest DMA | 400,000 cycles | 296,622 cycles, 141 solves, longest 1,060 | `make frame-latency` (210e17f) |
 | Frame latency, 4 x 4 CTUs | 400,000 cycles | 151,136 cycles | bench `solve` (5766fc6) |
-| Testbench and gate simulation | every run passes | 16 of 16 bench items, 24 of 24 gatesim items | F14 ECO sign-off |
-| Line and branch coverage | 90% | 98.9% lines, 97.7% branches | F14 ECO sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 | F14 ECO sign-off `mutants` |
-| Setup at SS, 909 ps, SRAM arcs derated 1.62 | 0 ps | +20.2 ps (function mode); +138.8 at TT, +191.6 at FF; shift mode +652.7 at SS | F14 ECO sign-off `slack` |
-| Hold at SS, TT, FF, SRAM arcs derated 0.63 and checks 1.62 | 0 ps | +16.9, +10.6, +3.9 ps (shift mode at FF +3.9) | F14 ECO sign-off `slack` |
-| Max slew | 320 ps | no pin over at any corner; worst 317.5 ps at SS | F14 ECO sign-off `electrical` |
-| Max fanout | 32 (the constraints) | no pin over; largest 32 | F14 ECO sign-off `electrical` |
-| Clock-pin slew at TT | 60 ps | 38.8 ps (F12: 51.9) | F14 ECO sign-off `clocks` |
-| Port-register skew, SS / TT / FF | 45.45 ps (5% of the period) | 26.7 / 20.9 / 18.7 ps (F12: 28.7 / 21.2 / 18.5) | F14 ECO sign-off `clocks` |
-| Global-route overflow | 0 | 0 | F14 |
-| Detailed-route violations | 0 | 0 after the seventh iteration; 0 by sign-off's checker; the deck clean in its 94 of 468 windows | F14, F14 ECO sign-off `routing`, `drc` |
-| Detailed-route peak memory, 12 threads | 32 GB | 23,802,848 kB by `time` (router's own peak 23,245 MB; F12: 32,651,920 kB) | F14 |
-| LVS | clean | passed (7 of 7; metal and vias traced to the cells' pins, the kit has no LVS deck) | F14 ECO sign-off `lvs` |
-| Static IR drop | 3% per rail | 2.20% VSS, 2.82% VDD (estimate: SRAM power from the specification) | F14 ECO sign-off `ir` |
-| Power at TT on the workload | | 87.09 mW, 45.0 mW of it in the SRAMs (estimate: typical-only SRAM views) | F14 ECO sign-off `power` |
-| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the final netlist: every chain passed | F14 ECO `make scan-shift` |
-| Standard cells | about 50,000 (estimate) | 107,142 synthesized (98,789 without buffers and ties), 114,436 placed | F14 ECO sign-off `size`, `placement` |
-| SLVT share of cells | 28% | 0.55% (634 of 114,436 cells) on the routed design | F14 ECO `make check-targets` |
-| Utilization | 54% | 53.72% placed; 56.33% of the core after routing, SRAMs included | F14 ECO `make check-targets`, sign-off `placement` |
-| Die | 1.5:1, long side south, at most 44,000 um2 | 256.77 x 171.18 um, 43,954 um2 | F14 ECO sign-off `placement`, `goals` |
-| Hand-off views | built and read back | every view read back within 0.01 ps of the flat figures; each faulty copy failed | F14 ECO `make handoff`, `make handoff-check-bad` |
-| Sign-off `rtl` | pass | 7 of 7 items on the routed netlist | F14 ECO |
+| Testbench and gate simulation | every run passes | 16 of 16 bench items, 24 of 24 gatesim items | F15 sign-off |
+| Line and branch coverage | 90% | 98.9% lines, 97.7% branches | F15 sign-off `coverage` |
+| Mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 | F15 sign-off `mutants` |
+| Setup at SS, 909 ps, SRAM arcs derated 1.62 | 0 ps | +20.2 ps (function mode); +138.8 at TT, +191.6 at FF; shift mode +652.7 at SS | F15 sign-off `slack` |
+| Hold at SS, TT, FF, SRAM arcs derated 0.63 and checks 1.62 | 0 ps | +16.9, +10.6, +3.9 ps (shift mode at FF +3.9) | F15 sign-off `slack` |
+| Max slew | 320 ps | no pin over at any corner; worst 317.5 ps at SS | F15 sign-off `electrical` |
+| Max fanout | 32 (the constraints) | no pin over; largest 32 | F15 sign-off `electrical` |
+| Clock-pin slew at TT | 60 ps | 38.8 ps (F12: 51.9) | F15 sign-off `clocks` |
+| Port-register skew, SS / TT / FF | 45.45 ps (5% of the period) | 26.7 / 20.9 / 18.7 ps (F12: 28.7 / 21.2 / 18.5) | F15 sign-off `clocks` |
+| Global-route overflow | 0 | 0 | F15 |
+| Detailed-route violations | 0 | 0 after the seventh iteration; 0 by sign-off's checker; the deck clean in its 94 of 468 windows | F15, F15 sign-off `routing`, `drc` |
+| Detailed-route peak memory, 12 threads | 32 GB | 23,888,416 kB by `time` (router's own peak 23,329 MB; F14: 23,802,848 kB; F12: 32,651,920 kB) | F15 |
+| LVS | clean | passed (7 of 7; metal and vias traced to the cells' pins, the kit has no LVS deck) | F15 sign-off `lvs` |
+| Static IR drop | 3% per rail | 2.20% VSS, 2.82% VDD (estimate: SRAM power from the specification) | F15 sign-off `ir` |
+| Power at TT on the workload | | 87.09 mW, 45.0 mW of it in the SRAMs (estimate: typical-only SRAM views) | F15 sign-off `power` |
+| Scan chains | 16, chain 15 on `cfg_clk` | 15 of 1,258 to 1,261 flip-flops, one of 172; shift simulation on the final netlist: every chain passed | F15 `make scan-shift` |
+| Standard cells | about 50,000 (estimate) | 107,142 synthesized (98,789 without buffers and ties), 114,436 placed | F15 sign-off `size`, `placement` |
+| SLVT share of cells | 28% | 0.55% (634 of 114,436 cells) on the routed design | F15 `make check-targets` |
+| Utilization | 54% | 53.72% placed; 56.33% of the core after routing, SRAMs included | F15 `make check-targets`, sign-off `placement` |
+| Die | 1.5:1, long side south, at most 44,000 um2 | 256.77 x 171.18 um, 43,954 um2 | F15 sign-off `placement`, `goals` |
+| Hand-off views | built and read back | every view read back within 0.01 ps of the flat figures; each faulty copy failed | F15 `make handoff`, `make handoff-check-bad` |
+| Sign-off `rtl` | pass | 7 of 7 items on the routed netlist | F15 |
 
 The lane count is 18, the low end of the accepted range, because the first
 synthesis at 27 lanes gave 137,000 cells. The block is still about twice
@@ -81,52 +77,47 @@ both modes with the SRAM arcs derated by the kit's corner spread, the
 frozen pin order, synthesis, the flow to GDS with scan chains stitched,
 the clock tree with the port registers within the skew limit and its clock
 wires estimated on M5, setup, hold, slew and fanout repaired, a power grid
-that routes clean and meets the drop limit, the complete sign-off (F14
-ECO, SIGNOFF PASS), the frame latency at the largest picture (296,622
-cycles), the reset cases of the requirements (the design review's Reset
-cases), the integration notes (`doc/integration.rst`), and the hand-off
-views, built from F14 ECO's database and read back.
+that routes clean and meets the drop limit, a detailed route under the
+32 GB bar, the complete sign-off of one commit (F15, SIGNOFF PASS), the
+release bars on the same database, the frame latency at the largest
+picture (296,622 cycles), the reset cases of the requirements (the design
+review's Reset cases), the integration notes (`doc/integration.rst`), and
+the hand-off views, built from F15's database and read back.
 
 Open:
 
-- **One commit**: F14 ECO's stages up to detailed routing ran at f2b24b7,
-  and its ECO stage, later stages and sign-off at 213e13b. Those first
-  stages read no file that 213e13b changes, but a `make signoff` from a
-  clean checkout of one commit with every change in it has not been run
-  since F14.
-- **Route memory**: F14's detailed route peaked at 23.80 GB by `time`
-  (router's own peak 23,245 MB), under the 32 GB bar; F12's, on the same
+- **Route memory**: F15's detailed route peaked at 23.89 GB by `time`
+  (router's own peak 23,329 MB), under the 32 GB bar; F12's, on the same
   placement with the old clock-wire estimate, peaked at 32.65 GB. The peak
   comes in the router's stubborn-tiles iteration, which tries each cluster
   of the violations left with up to 45 workers and holds a batch's workers
   until the batch ends, so it follows the number of violations that reach
-  it (F11: 2, F12: 16, F14: 12 in four places), which the flow does not
-  bound. Every one of F11's, F12's and F14's last violations was a signal
-  wire against a pad of an M9 strap's via stack, most of them in
-  `u_window` beside the line buffer (`runs/f14_clock_estimate.rst`).
-- **Release**: no release run (`signoff run --release`) and no release
-  commit have been made on F14 ECO's database; release 1.0 and its
-  `doc/release.rst` entry are F11's. F14 ECO's views were written and read
-  back by `make handoff`, and `make handoff-check-bad` failed each faulty
-  copy, as it must.
+  it (F11: 2, F12: 16, F14 and F15: 12 in four places), which the flow
+  does not bound. Every one of those last violations was a signal wire
+  against a pad of an M9 strap's via stack, most of them in `u_window`
+  beside the line buffer (`runs/f14_clock_estimate.rst`).
 - **Margins**: setup at SS is +20.2 ps (`flt_ready` into the filter
   stream's data word), hold at FF +3.9 ps (`smp_data[41]` into
   `u_window/beat[41]`, whose clock now comes before the mean), and the
   worst slew 317.5 ps at SS against 320 ps (in `u_merge`'s group sum).
+  The sign-off command's notes on closing report hold inside a block 4 to
+  6 ps worse in flat timing at a top than alone, so the +3.9 ps at FF may
+  not hold once the block is timed flat in the chip.
 - **Route**: 56% of the first iteration's violations lie at the M9 straps'
   via stacks (`runs/d1_route_memory.rst`), and so do the last ones; they
   are left as they are, since a sparser stack needs a new drop analysis.
 - **Hand-off**: the views have not been handed to the top level. The SRAMs
   have no layout (fakeram and fakeregfile macros), so the GDS holds their
-  outlines only. The abstract obstructs M1 to M9 over the whole block, so
-  the chip cannot route over it. The timing views are moved onto the flat
+  outlines only. The abstract obstructs M1 to M9 over all of the block but
+  strips of 2.05 um on the east and 1.15 um on the north, so the chip
+  cannot route over it. The timing views are moved onto the flat
   figures, so their read-back checks the files, not a second model.
 - **Sign-off coverage**: the deck ran on 94 of the die's 468 windows, the
   kit has no antenna rules and no LVS deck, and every figure that goes
   through an SRAM is an estimate, since their views are typical only.
 - **Verification**: one mutant survives, on a bit that no legal picture
-  reaches, and the testbench's runs took 66.8 s in F14 ECO's sign-off run,
-  beside the hand-off views (50 s in F12's), against the 40 s that keeps
+  reaches, and the testbench's runs took 63.0 s in F15's sign-off run,
+  beside the hand-off views and `.ci/run` (F14 ECO: 66.8 s), against the 40 s that keeps
   gate simulation and mutants short. The interface does not bound when
   the first statistics beat arrives.
 
