@@ -267,6 +267,19 @@ Known limits
 * The testbench's 12 runs take 64 s in F9's sign-off run (102 s on F7's
   machine), over the 40 s that keeps gate simulation and mutants short,
   because every decision pass is about 150,000 cycles.
+* The testbench runs at the rated clocks only, and two of its checks are
+  wrong for a slower ``clk``, which the interface allows. Its
+  ``wait_commit_idle`` fails on a ``COMMIT`` read of 0x2, which the
+  interface allows for one cycle between two transfers and which its reads
+  have not met at 909 ps. Its ``reset_commit`` test checks by default a
+  core reset 14 ``clk`` cycles after the commit request (``+core_check``),
+  a point chosen for 909 ps, which at 2.5 and 5 ns falls after the transfer
+  has ended. A probe simulation of 9a881a3's RTL, with a copy of the
+  testbench that is not kept in the repository, ran the testbench's 12 runs
+  at 909 ps and at 1.5, 2.5 and 5 ns. 45 of the 48 passed, and
+  ``registers`` at 5 ns and ``reset_commit`` at 2.5 and 5 ns failed for
+  these two reasons. ``reset_commit`` passed at those periods with its
+  check points scaled to the same time.
 * The synthesized count of the frozen RTL rose from 108,202 (P3) to 110,309
   (F1, F3) without a traced cause. Since e4d07e8 it is 107,142.
 * 44 input bits that the interface fixes (``smp_data[47:46]``, the bits of

@@ -21,7 +21,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 909 ps
+     - Core clock, 909 ps or slower (see `Resets`_)
    * - ``rst_n``
      - in
      - 1
@@ -139,7 +139,8 @@ The streams follow the AXI4-Stream handshake. A beat transfers on a rising
 edge of ``clk`` at which valid and ready are both high. A source never drops
 valid or changes data before its beat transfers. ``alf_est`` never makes a
 valid depend on a ready of the same port, and its ready outputs do not depend
-combinationally on any input.
+combinationally on any input. The one exception is test mode, in which
+``rst_n`` gates ``smp_ready`` and ``sto_tvalid`` directly.
 
 Sample beat
 -----------
@@ -149,11 +150,11 @@ Cr, and the CTUs of a frame in raster order. A block is sent with its
 three-sample border as a bordered array of ``(w + 6) x (h + 6)`` samples in
 raster order, two horizontally adjacent samples a beat. Here ``w`` and ``h``
 are the block's width and height without the border: 64 for a full luma
-block, 32 for a full chroma block, and less at the right and bottom edges of
-the picture. The loop-filter stage fills the border outside the picture by
-its own padding rule. The project's test cases assume that it repeats the
-nearest picture sample, in each direction. Both ``w`` and ``h`` must be multiples of 8 for luma and
-of 4 for chroma.
+block, and less at the right and bottom edges of the picture. Both ``w`` and
+``h`` of a luma block must be multiples of 8, and each chroma block is half
+its luma block's width and height (4:2:0). The loop-filter stage fills the
+border outside the picture by its own padding rule. The project's test
+cases assume that it repeats the nearest picture sample, in each direction.
 
 Each beat also carries the two original samples whose windows it completes.
 A window is centred on an inner sample. The window centred on bordered
@@ -232,13 +233,16 @@ term order. Beat ``w`` (0 to 17) holds terms ``3w``, ``3w + 1`` and
    * - 127:126
      - 0
 
-The statistics DMA stores the stream and, when ``sti_tready`` rises for the
-decision pass of that frame, returns the same beats on ``sti_`` in the same
-order. While a decision pass runs, ``alf_est`` raises ``sti_tready`` at most
-one cycle in three and reads a beat in the two cycles before it transfers, so
-the DMA must hold ``sti_tdata`` stable while ``sti_tvalid`` is high, as
-AXI4-Stream requires. ``alf_est`` counts 18 beats a CTU and takes ``sti_tlast`` only as a
-check, and reads every CTU of the frame, also while ``luma_en`` is 0. A
+The statistics DMA stores the stream and returns the same beats on ``sti_``
+in the same order for the decision pass of that frame. It must offer them
+without waiting for ``sti_tready``, as AXI4-Stream requires, because
+``alf_est`` raises ``sti_tready`` only while ``sti_tvalid`` is high and a
+decision pass needs statistics. ``alf_est`` reads a beat in the two cycles
+before it transfers and raises ``sti_tready`` at most once in any three
+consecutive cycles, so the DMA must hold ``sti_tdata`` stable while
+``sti_tvalid`` is high. ``alf_est`` counts 18 beats a CTU and takes
+``sti_tlast`` only as a check, and reads every CTU of the frame, also while
+``luma_en`` is 0. A
 ``sti_tlast`` that is missing on beat 17, or present on another
 beat, sets the ``sti_error`` status bit, and the pass goes on by the count.
 
@@ -323,12 +327,13 @@ Registers
 
 The register port is a request/acknowledge port on ``cfg_clk``. You raise
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
-``reg_ack`` is high. The block raises ``reg_ack`` for exactly one cycle, at
-least one cycle after it sees the request. A write takes effect on the edge at
-which ``reg_ack`` is high, and read data is valid on ``reg_rdata`` during that
-cycle. You can drop ``reg_req`` in the next cycle, or keep it high with new
-fields to start the next request, which is then acknowledged no earlier than
-two cycles after the previous ``reg_ack``.
+``reg_ack`` is high. The block raises ``reg_ack`` for one cycle after each
+``cfg_clk`` edge that samples ``reg_req`` high while ``reg_ack`` is low, so a
+new request is acknowledged in the cycle after it is raised. A write takes
+effect on the edge at which ``reg_ack`` is high, and read data is valid on
+``reg_rdata`` during that cycle. You can drop ``reg_req`` in the next cycle,
+or keep it high with new fields to start the next request, which is then
+acknowledged exactly two cycles after the previous ``reg_ack``.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +348,8 @@ two cycles after the previous ``reg_ack``.
      - ``ID``
      - RO
      - 0xA1F0_0112
-     - [7:0] lane count (18), [15:8] version (1), [31:16] 0xA1F0
+     - [7:0] lane count, the build's ``LANES`` (18), [15:8] version (1),
+       [31:16] 0xA1F0
    * - 0x04
      - ``CTRL``
      - RW
@@ -363,13 +369,19 @@ two cycles after the previous ``reg_ack``.
      - ``COMMIT``
      - W, R
      - 0
-     - Write: send the configuration to the core. Read: [0] transfer busy, [1] commit waiting
+     - Write: send the configuration to the core. Read: [0] transfer busy,
+       [1] commit waiting. Bit 1 can be set while bit 0 is clear. Once
+       ``COMMIT`` reads 0, the core holds the snapshot of the last ``COMMIT``
+       write, unless a core reset has fallen since that write (see
+       `Resets`_).
    * - 0x14
      - ``STATUS``
      - RO
      - 0
-     - Last decided frame: [7:0] frames decided, modulo 256, so that it reads ``(N + 1) mod 256`` once frame
-       ``N``'s parameters are sent; [8] ``clip_outer``;
+     - Last decided frame: [7:0] frames decided, modulo 256. A read that
+       is acknowledged 6 or more ``cfg_clk`` cycles after frame ``N``'s
+       ``flt_last`` transfer returns ``(N + 1) mod 256``, and none that is
+       acknowledged before that transfer does; [8] ``clip_outer``;
        [9] ``clip_center``; [10] ``pivot_fail``; [11] ``sti_error``;
        [12] ``luma_on``; [13] ``cb_on``; [14] ``cr_on``; [19:15] ``G``
    * - 0x18
@@ -378,14 +390,19 @@ two cycles after the previous ``reg_ack``.
      - 0
      - Last decided frame: [15:0] longest solve in ``clk`` cycles; [31:16] number of solves
 
-Reads of other addresses return 0, and writes to them are ignored. Reads of
-``CTRL``, ``PICTURE`` and ``LAMBDA`` return the written values, which are the
-staged configuration and not necessarily the one in use.
+Reads of other addresses return 0, and writes to them are ignored. Reserved
+bits read 0 and ignore writes. Reads of ``CTRL``, ``PICTURE`` and ``LAMBDA``
+return the written fields, which are the staged configuration and not
+necessarily the one in use.
 
 Writes to ``CTRL``, ``PICTURE`` and ``LAMBDA`` only change the staged
 configuration. A write to ``COMMIT`` copies the staged registers into a frozen
-snapshot and sends it to ``clk`` by a four-phase request and acknowledge. The
-core stores the snapshot as its pending configuration as soon as it arrives.
+snapshot and sends it to ``clk`` by a four-phase request and acknowledge.
+The transfer starts in the cycle after the ``reg_ack`` of its ``COMMIT``
+write, or, for a commit that waits, in the cycle after the previous
+transfer ends. At the rated clocks it keeps ``COMMIT`` bit 0 set for at most
+8 ``cfg_clk`` cycles, unless a core reset falls in it. The core stores the
+snapshot as its pending configuration as soon as it arrives.
 The pending configuration is copied into the configuration of a frame when
 that frame's first beat is accepted on ``smp_``, and that frame's decision
 pass uses this copy throughout.
@@ -406,6 +423,13 @@ Requests that meet
      - The commit waits (``COMMIT`` bit 1) and a new snapshot of the staged
        registers is frozen and sent as soon as the transfer ends. Several
        waiting commits count as one.
+   * - A write to ``COMMIT`` still waiting for ``reg_ack`` when
+       ``cfg_rst_n`` rises, or requested before the third ``cfg_clk`` edge
+       after that
+     - The write is acknowledged in the first cycle that can carry
+       ``reg_ack``. The commit waits (``COMMIT`` bit 1) for one cycle while
+       the crossings settle and is then sent with the staged values of the
+       time of the write.
    * - A snapshot arriving in the core in the cycle in which a frame's first
        beat is accepted
      - The frame takes the pending configuration as it was before that cycle.
@@ -418,17 +442,29 @@ Requests that meet
    * - Frame ``N + 2`` offered while frame ``N``'s decision pass is still
        running
      - ``smp_ready`` stays low after frame ``N + 1``'s last beat until frame
-       ``N``'s pass has sent ``flt_last``. Frame ``N + 2``'s configuration is
-       therefore never taken while frame ``N`` uses that bank.
+       ``N``'s pass has sent ``flt_last``, and rises within 4 ``clk`` cycles
+       after that transfer. Frame ``N + 2``'s configuration is therefore never
+       taken while frame ``N`` uses that bank.
 
 Resets
 ------
 
 Each reset is synchronized in its own clock domain by two flip-flops and
-resets that domain's flip-flops synchronously. While a domain is in reset, no
-port behind it accepts a transfer: ``smp_ready``, ``sti_tready``,
-``sto_tvalid`` and ``flt_valid`` are low during a core reset, and ``reg_ack``
-is low during a configuration reset. Both clocks must run during a reset.
+resets that domain's flip-flops synchronously. Counted from the first edge
+of its clock that samples the reset input low, the domain works as usual on
+the first two edges and is reset from the third. A beat on ``flt_`` or
+``sti_`` can still transfer on the third edge, and a register write that
+would take effect on it is lost. From the fourth edge until the reset ends, no
+port behind the domain accepts a transfer: ``smp_ready``, ``sti_tready``,
+``sto_tvalid`` and ``flt_valid`` are low during a core reset, and
+``reg_ack`` is low during a configuration reset.
+
+Both clocks must run during a reset. ``cfg_clk`` may stop while neither
+reset is asserted. The core then goes on deciding frames. Once the clock
+runs again, ``STATUS`` can first show an earlier frame of those and shows
+the last one within 16 ``cfg_clk`` cycles. ``clk`` may run slower than
+909 ps, down to the period of ``cfg_clk``. Bounds that count cycles of both
+clocks are given at the rated clocks of 909 ps and 5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -448,35 +484,46 @@ is low during a configuration reset. Both clocks must run during a reset.
        are abandoned, and the next frame starts in bank 0. SRAM contents are
        not cleared and are never read before they are written again. The
        configuration domain keeps its registers and its ``STATUS``. A
-       configuration transfer that the configuration side still shows as
-       busy is sent again after the reset, and the core then holds its
-       snapshot. If the reset falls after the core took the snapshot but
-       before the configuration side saw the transfer end, the core holds
-       either the snapshot or the reset values, so you must then write
-       ``COMMIT`` again. Otherwise you must write
-       ``COMMIT`` again for the staged configuration to apply.
+       status update that the configuration side has not taken when the
+       reset starts can be lost, and ``STATUS`` then keeps the previous
+       frame. A configuration transfer that the configuration side still
+       shows as busy is sent again after the reset, and the core then
+       holds its snapshot. If the reset falls after the core took the
+       snapshot but before the configuration side saw the transfer end,
+       the core holds either the snapshot or the reset values, so you must
+       then write ``COMMIT`` again. Otherwise you must write ``COMMIT``
+       again for the staged configuration to apply.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Returns the registers to their reset values and cancels a waiting
        commit. The core keeps its pending and frame configurations and goes
-       on working. A status update that arrives during the reset is lost.
+       on working. A status update that is under way when the reset starts,
+       or that arrives during it, is lost. One that the configuration side
+       has taken is cleared with ``STATUS``, and one still waiting is
+       acknowledged without being taken. At the rated clocks a configuration
+       transfer under way still reaches the core, which then holds its
+       snapshot, because the request stays high for at least one
+       ``cfg_clk`` cycle.
    * - Both
      - Both lengths
      - Both effects.
 
-The 16 cycles of ``rst_n`` cover the two synchronizer stages, the clear of
-every pipeline stage, and the drop of the configuration domain's
-acknowledge, which takes up to two ``cfg_clk`` cycles plus two ``clk`` cycles
-to be seen. The 4 cycles of ``cfg_rst_n`` cover its two synchronizer stages
-and the core's drop of its acknowledge, which takes under 3 ns.
+The 16 cycles of ``rst_n`` cover the two synchronizer stages and the clear
+of every pipeline stage. The configuration side's status acknowledge can
+still be high when the reset ends. It drops long before the core has a
+status to send, because the core sends none before it decides a frame. The
+4 cycles of ``cfg_rst_n`` cover its two synchronizer stages and, at the
+rated clocks, the core's drop of its acknowledge, which takes under 3 ns.
 
-After ``rst_n`` rises, ``smp_ready`` rises within 8 ``clk`` cycles, and a
-beat that is offered from the first cycle on is accepted then. ``sti_tready``
-stays low until a decision pass needs statistics. After ``cfg_rst_n`` rises, a
-request that is raised in the first cycle is acknowledged within 4
-``cfg_clk`` cycles.
-In test mode (``test_mode`` high) both synchronizers are bypassed and the
-reset inputs act directly.
+``smp_ready`` rises within 8 ``clk`` cycles of the first ``clk`` edge that
+samples ``rst_n`` high, and a beat that is offered from the first cycle on
+is accepted then. ``sti_tready`` stays low until a decision pass needs
+statistics. After ``cfg_rst_n`` rises, a request that is raised in the
+first cycle is acknowledged within 4 ``cfg_clk`` cycles.
+
+``test_mode`` only bypasses the two reset synchronizers, so that the reset
+inputs act directly. With ``scan_en`` low the block then works as in
+function mode.
 
 Frame timing
 ------------
@@ -487,6 +534,10 @@ cycles of the frame's last sample beat, provided that:
 * ``flt_ready`` is high, and the statistics DMA returns the frame on ``sti_``
   at an average of at least one beat every four cycles from the time that
   ``sti_tready`` first rises for it;
+* the DMA offers the frame's first beat on ``sti_`` no later than when the
+  frame's last beat has left on ``sto_``;
+* ``sto_tready`` is high from the frame's last sample beat until the
+  frame's last ``sto_`` beat;
 * the picture is at most 4096 x 2176 samples (64 x 34 CTUs);
 * every frame takes at least 74,000 cycles at the input, as a frame of 4 full
   CTUs does.

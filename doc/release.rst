@@ -84,10 +84,6 @@ Not handed over, or not checked
   input figures assume an ideal edge at the port.
 - The scan chain order (``scan_chains.txt`` of the flow's reports) is not
   among the views.
-- The interface leaves the first statistics beat unbounded in time (the
-  rate rule counts from the first rise of ``sti_tready``), so the frame
-  latency of 296,622 cycles at 4096 x 2176 holds for a DMA that offers it
-  at once.
 
 Release 1.0
 -----------

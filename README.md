@@ -29,9 +29,10 @@ commits (f2b24b7 to detailed routing, 213e13b from the ECO stage on), so
 F15's figures equal F14 ECO's and the table below names F15. The release
 bars (`signoff run --release`) passed on F14 ECO's copy of the same
 database (29 checks, the record 21 of 21), and `make handoff` wrote the
-views from F15's database and read them back. This commit is release 2.0
-on F15's database (`doc/release.rst`), and the README's figures come from
-F15 at 09c7c58. The RTL and the pin order are frozen.
+views from F15's database and read them back. Release 2.0 is commit
+9a881a3 on F15's database (`doc/release.rst`), and the README's figures
+come from F15 at 09c7c58. The commits after the release change only
+documents. The RTL and the pin order are frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,8 +119,9 @@ Open:
 - **Verification**: one mutant survives, on a bit that no legal picture
   reaches, and the testbench's runs took 63.0 s in F15's sign-off run,
   beside the hand-off views and `.ci/run` (F14 ECO: 66.8 s), against the 40 s that keeps
-  gate simulation and mutants short. The interface does not bound when
-  the first statistics beat arrives.
+  gate simulation and mutants short. The testbench is written for the
+  rated clocks, and two of its checks fail at a slower `clk`, which the
+  interface allows (the ALF estimator flow, Known limits).
 
 The ALF estimator flow (Known limits) gives these and the smaller limits
 with their figures.
