@@ -56,6 +56,7 @@ module alf_ctu_pass (
   logic        group_hold_next;
   logic [1:0]  lane_next;
   logic        ready_next;
+  logic        ready_held;
   logic        active_choice     [2];
   logic        group_hold_choice [2];
   logic [1:0]  lane_choice       [2];
@@ -156,8 +157,11 @@ module alf_ctu_pass (
   // last one, so that no beat buffer is needed. The source holds its data
   // until the transfer, as the stream rules require.
   assign issue    = sti_tvalid && active && !group_hold;
-  assign accept   = sti_tvalid && sti_tready;
+  assign accept   = sti_tvalid && ready_held;
   assign beat_end = (term == 6'd53);
+
+  // Take no beat on the edge at which the core is reset
+  assign sti_tready = ready_held && !rst;
 
   // Form the next walk state both without and with a beat offered, so that
   // the late sti_tvalid only selects between the two
@@ -174,10 +178,10 @@ module alf_ctu_pass (
         if ((v == 1) && active && !group_hold) begin
           lane_choice[v] = (lane == 2'd2) ? 2'd0 : lane + 2'd1;
         end
-        if ((v == 1) && sti_tready && beat_end && ctu_last) begin
+        if ((v == 1) && ready_held && beat_end && ctu_last) begin
           active_choice[v] = 1'b0;
         end
-        if ((v == 1) && sti_tready && beat_end && (ctu_index[5:0] == 6'd63)) begin
+        if ((v == 1) && ready_held && beat_end && (ctu_index[5:0] == 6'd63)) begin
           group_hold_choice[v] = 1'b1;
         end
         if (flag_taken) begin
@@ -202,7 +206,7 @@ module alf_ctu_pass (
     if (rst) begin
       active      <= 1'b0;
       group_hold  <= 1'b0;
-      sti_tready  <= 1'b0;
+      ready_held  <= 1'b0;
       lane        <= 2'd0;
       term        <= 6'd0;
       term_row    <= TERM_ROW[3:0];
@@ -210,7 +214,7 @@ module alf_ctu_pass (
     end else begin
       active     <= active_next;
       group_hold <= group_hold_next;
-      sti_tready <= ready_next;
+      ready_held <= ready_next;
       lane       <= lane_next;
       if (pass_start) begin
         term        <= 6'd0;

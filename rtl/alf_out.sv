@@ -61,6 +61,7 @@ module alf_out (
   logic [4:0]  coef_pointer;
   logic [4:0]  read_index;
   logic [7:0]  frame_number;
+  logic        beat_valid;
   logic        load_enable;
   logic        last_taken;
   logic [63:0] header;
@@ -91,10 +92,13 @@ module alf_out (
 
   assign header = {29'd0, dec_pivot_fail, dec_clip_center, dec_clip_outer, pass_height, pass_width, dec_groups, dec_cr_on, dec_cb_on, pass_luma_on, frame_number};
 
+  // Offer no beat on the edge at which the core is reset
+  assign flt_valid = beat_valid && !rst;
+
   // Sequence the beats of a frame
-  assign load_enable = !flt_valid || flt_ready;
+  assign load_enable = !beat_valid || flt_ready;
   assign flag_ready  = (state == OUT_FLAGS) && load_enable;
-  assign last_taken  = (state == OUT_LAST) && flt_valid && flt_ready;
+  assign last_taken  = (state == OUT_LAST) && beat_valid && flt_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,11 +156,11 @@ module alf_out (
   // Drive the stream register
   always_ff @(posedge clk) begin
     if (rst) begin
-      flt_valid <= 1'b0;
-      flt_last  <= 1'b0;
+      beat_valid <= 1'b0;
+      flt_last   <= 1'b0;
     end else if (load_enable) begin
-      flt_valid <= (state == OUT_HEADER) || (state == OUT_MAP) || (state == OUT_COEF) || ((state == OUT_FLAGS) && flag_valid);
-      flt_last  <= (state == OUT_FLAGS) && flag_valid && flag_last;
+      beat_valid <= (state == OUT_HEADER) || (state == OUT_MAP) || (state == OUT_COEF) || ((state == OUT_FLAGS) && flag_valid);
+      flt_last   <= (state == OUT_FLAGS) && flag_valid && flag_last;
     end
   end
 

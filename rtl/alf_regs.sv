@@ -89,6 +89,7 @@ module alf_regs #(
   logic [7:0]  pending_height;
   logic [15:0] pending_lambda;
 
+  logic        ack_pending;
   logic        status_req;
   logic        status_ack_core;
   logic        status_waiting;
@@ -98,11 +99,15 @@ module alf_regs #(
   // Acknowledge each request one cycle after it is seen
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      reg_ack <= 1'b0;
+      ack_pending <= 1'b0;
     end else begin
-      reg_ack <= reg_req && !reg_ack;
+      ack_pending <= reg_req && !ack_pending;
     end
   end
+
+  // Hold the acknowledge low while the domain is in reset, so that a request
+  // met by the reset edge is acknowledged after the reset instead of lost
+  assign reg_ack = ack_pending && !cfg_rst;
 
   // Select the read data
   always_comb begin
@@ -123,7 +128,7 @@ module alf_regs #(
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       reg_rdata <= 32'd0;
-    end else if (reg_req && !reg_ack) begin
+    end else if (reg_req && !ack_pending) begin
       reg_rdata <= read_value;
     end
   end
@@ -135,7 +140,7 @@ module alf_regs #(
       staged_width  <= RESET_WIDTH;
       staged_height <= RESET_HEIGHT;
       staged_lambda <= RESET_LAMBDA;
-    end else if (reg_ack && reg_we) begin
+    end else if (ack_pending && reg_we) begin
       case (reg_addr)
         ADDR_CTRL: begin
           staged_ctrl <= reg_wdata[2:0];
@@ -153,7 +158,7 @@ module alf_regs #(
     end
   end
 
-  assign commit_write = reg_ack && reg_we && (reg_addr == ADDR_COMMIT);
+  assign commit_write = ack_pending && reg_we && (reg_addr == ADDR_COMMIT);
 
   // Wait for both synchronizers to carry real values after a reset
   always_ff @(posedge cfg_clk) begin
