@@ -77,7 +77,8 @@
       "+test=reset_cfg +seed=9",
       "+test=reset_commit +seed=10",
       "+test=reset_status +seed=11",
-      "+test=back_to_back +case=short +seed=12"
+      "+test=back_to_back +case=short +seed=12",
+      "+test=reset_edge +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

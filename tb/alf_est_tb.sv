@@ -198,7 +198,7 @@ module alf_est_tb;
     $display("test %s, case '%s', seed %0d, clk %0.3f ns, cfg_clk phase %0.3f ns",
              test_name, case_name, seed, period_ns, cfg_phase_ns);
     case (test_name)
-      "workload", "solve", "stall", "config", "content", "registers", "commit_race", "reset_core", "reset_cfg", "reset_commit", "reset_status", "back_to_back", "chroma_exact", "frame_latency": started = 1'b1;
+      "workload", "solve", "stall", "config", "content", "registers", "commit_race", "reset_core", "reset_cfg", "reset_commit", "reset_status", "reset_edge", "back_to_back", "chroma_exact", "frame_latency": started = 1'b1;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_bench();
@@ -290,6 +290,14 @@ module alf_est_tb;
     wait (started);
     if (test_name == "reset_status") begin
       test_reset_status();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_edge") begin
+      test_reset_edge();
       finish_bench();
     end
   end

@@ -72,6 +72,88 @@
     end
   end
 
+  // Reset edge checks. A domain is reset on the third edge that samples its
+  // reset input low, or on the first in test mode. An armed flag records that
+  // the edges before made a transfer due on that edge, so that a sweep cannot
+  // pass without meeting one.
+  bit     edge_watch = 1'b0;
+  bit     edge_reg_armed = 1'b0;
+  bit     edge_sti_armed = 1'b0;
+  bit     edge_flt_armed = 1'b0;
+  int     edge_ack_edge = -1;
+  int     edge_sti_beats = 0;
+  longint edge_sti_cycle = -1000;
+  int     edge_sti_valid_run = 0;
+  int     edge_flt_beats = 0;
+  int     edge_flt_beats_before = 0;
+  logic   edge_flt_valid_before = 1'b0;
+  logic   edge_flt_ready_before = 1'b0;
+
+  function automatic int reset_edge_index();
+    return test_mode ? 0 : 2;
+  endfunction
+
+  always @(posedge clk) begin
+    if (edge_watch) begin
+      // A one-group frame sends its first five beats without a gap, and the
+      // pass raises sti_tready every third cycle while sti_tvalid stays high
+      if (!rst_n && core_low_edges == reset_edge_index()) begin
+        if (flt_ready && edge_flt_valid_before && (!edge_flt_ready_before || edge_flt_beats_before < 4)) begin
+          edge_flt_armed = 1'b1;
+        end
+        if (sti_tvalid && edge_sti_valid_run >= 2 && cycle - edge_sti_cycle == 3 && edge_sti_beats < 18) begin
+          edge_sti_armed = 1'b1;
+        end
+      end
+      if (!rst_n && core_low_edges >= reset_edge_index()) begin
+        if (flt_valid) begin
+          fail($sformatf("flt_valid high on clk edge %0d of a core reset, flt_ready %0b", core_low_edges + 1,
+                         flt_ready));
+        end
+        if (sti_tready) begin
+          fail($sformatf("sti_tready high on clk edge %0d of a core reset, sti_tvalid %0b", core_low_edges + 1,
+                         sti_tvalid));
+        end
+        if (smp_ready) begin
+          fail($sformatf("smp_ready high on clk edge %0d of a core reset", core_low_edges + 1));
+        end
+        if (sto_tvalid) begin
+          fail($sformatf("sto_tvalid high on clk edge %0d of a core reset", core_low_edges + 1));
+        end
+      end
+
+      // Track the handshakes
+      edge_flt_valid_before = flt_valid;
+      edge_flt_ready_before = flt_ready;
+      edge_flt_beats_before = edge_flt_beats;
+      if (flt_valid && flt_ready) begin
+        edge_flt_beats++;
+      end
+      if (sti_tvalid && sti_tready) begin
+        edge_sti_beats++;
+        edge_sti_cycle = cycle;
+      end
+      edge_sti_valid_run = sti_tvalid ? edge_sti_valid_run + 1 : 0;
+    end
+  end
+
+  // Check reg_ack from the configuration reset edge on, and note the reset
+  // edge of each acknowledge (-1 outside a reset)
+  always @(posedge cfg_clk) begin
+    if (edge_watch) begin
+      if (!cfg_rst_n && cfg_low_edges == reset_edge_index() && reg_req_seen && !reg_ack_seen) begin
+        edge_reg_armed = 1'b1;
+      end
+      if (reg_ack) begin
+        edge_ack_edge = cfg_rst_n ? -1 : cfg_low_edges;
+      end
+      if (!cfg_rst_n && cfg_low_edges >= reset_edge_index() && reg_ack) begin
+        fail($sformatf("reg_ack high on cfg_clk edge %0d of a configuration reset, reg_req %0b", cfg_low_edges + 1,
+                       reg_req));
+      end
+    end
+  end
+
   // Check the acknowledge rules of the register port
   always @(posedge cfg_clk) begin
     if (cfg_armed && cfg_rst_n && cfg_low_edges == 0) begin

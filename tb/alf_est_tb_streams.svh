@@ -70,6 +70,7 @@
   int     hold_cycles = 10_000;
   bit     hold_done = 1'b0;
   int     sti_pace = 0;
+  bit     sti_offer_in_reset = 1'b0;
 
   // Hold of the first flag beat of a frame
   int     flag_hold_seq = -1;
@@ -603,6 +604,9 @@
       sti_tvalid <= 1'($urandom);
       sti_tdata <= {$urandom, $urandom, $urandom, $urandom};
       sti_tlast <= 1'($urandom);
+    end else if (sti_offer_in_reset && !rst_n && core_low_edges < 2) begin
+      // Keep the beat on offer through the edge at which the core is reset,
+      // as a DMA whose own reset takes effect later would
     end else if (!rst_n || core_abort || !core_armed) begin
       sti_tvalid <= 1'b0;
     end else begin

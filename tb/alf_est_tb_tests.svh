@@ -1167,3 +1167,186 @@
     run_frames('{seq});
     drain();
   endtask
+
+  // Configuration reset against a COMMIT request that is raised lag cycles
+  // after cfg_rst_n falls. At lag 1 the acknowledge is due on the reset edge.
+  // The master is not reset with the block and takes reg_ack on any edge.
+  task automatic reset_edge_commit();
+    int armed = 0;
+    note("configuration reset against a COMMIT request");
+    for (int lag = -1; lag <= 2; lag++) begin
+      logic [31:0] value;
+      int waited = 0;
+      int ack_edge;
+      int ack_delay;
+      int polls;
+      commit_config(32'h7, 32'h0101, 32'h100);
+      write_config(32'h2, 32'h0101, 32'h40);
+      reg_acquire();
+      cfg_align();
+      edge_reg_armed = 1'b0;
+      fork
+        cfg_reset(4);
+        begin
+          repeat (1 + lag) @(negedge cfg_clk);
+          reg_req = 1'b1;
+          reg_we = 1'b1;
+          reg_addr = AddrCommit;
+          reg_wdata = 32'h1;
+          do begin
+            @(posedge cfg_clk);
+            waited++;
+          end while (!reg_ack && waited < 24);
+          @(negedge cfg_clk);
+          reg_req = 1'b0;
+        end
+      join
+      ack_edge = edge_ack_edge;
+      ack_delay = int'(cfg_cycle - cfg_release_cycle);
+      armed += edge_reg_armed;
+      if (waited >= 24) begin
+        fail($sformatf("lag %0d: COMMIT request held across a configuration reset never acknowledged", lag));
+        reg_release();
+        continue;
+      end
+
+      // Check that an acknowledged commit was taken
+      if (ack_edge < 0 || ack_edge >= 2) begin
+        reg_access(1'b0, AddrCommit, '0, value);
+        reg_release();
+        note($sformatf("lag %0d: COMMIT acknowledged %s, COMMIT then reads %08h", lag,
+                       ack_edge < 0 ? string'("after the reset") :
+                                      $sformatf("on cfg_clk edge %0d of the reset", ack_edge + 1),
+                       value));
+        if (value[1:0] == 2'b00) begin
+          fail($sformatf("lag %0d: COMMIT reads %08h right after its acknowledged write, the commit was lost", lag,
+                         value));
+        end
+        if (ack_edge < 0 && ack_delay > 4) begin
+          fail($sformatf("lag %0d: COMMIT held across the reset acknowledged %0d cfg_clk cycles after it", lag,
+                         ack_delay));
+        end
+        wait_commit_idle(polls);
+        continue;
+      end
+      reg_release();
+      note($sformatf("lag %0d: COMMIT acknowledged on cfg_clk edge %0d of the reset, before the reset edge", lag,
+                     ack_edge + 1));
+      wait_commit_idle(polls);
+
+      // Check that the staged configuration of that commit reached the core
+      if (ack_edge == 1) begin
+        int seq = generate_frame(1, 1, 32'h2, 32'h40, ContentZero, 8, 8);
+        send_frame(seq);
+        wait_done(seq);
+        if (!fr[seq].done) begin
+          fail($sformatf("frame %0d after a COMMIT acknowledged on the second reset edge was never decided", seq));
+        end else begin
+          note($sformatf("frame %0d decided with luma_on %0b under the committed CTRL 2", seq, fr[seq].header[8]));
+        end
+      end
+    end
+    if (armed == 0) begin
+      fail("no configuration reset met a COMMIT acknowledge due on its reset edge");
+    end
+  endtask
+
+  // Core reset during a pass's statistics read-back, delay cycles after a
+  // beat, with the DMA keeping its beat on offer
+  task automatic reset_edge_sti();
+    int armed = 0;
+    note("core reset against a statistics beat");
+    sti_offer_in_reset = 1'b1;
+    for (int delay = 0; delay < 3; delay++) begin
+      int seq = generate_frame(1, 1, 32'h7, 32'h100, ContentZero, 8, 8);
+      longint start;
+      configure(seq);
+      edge_sti_beats = 0;
+      send_frame(seq);
+      start = cycle;
+      while (!(edge_sti_beats >= 4 && edge_sti_cycle == cycle - 1) && cycle - start < frame_limit) begin
+        @(negedge clk);
+      end
+      if (edge_sti_beats < 4) begin
+        fail($sformatf("frame %0d: the decision pass never took statistics", seq));
+        break;
+      end
+      repeat (delay) @(negedge clk);
+      edge_sti_armed = 1'b0;
+      core_reset(16);
+      armed += edge_sti_armed;
+      note($sformatf("rst_n first sampled low %0d edges after a sti_ beat, sti_ beats taken %0d, sti_tready %s",
+                     delay + 2, edge_sti_beats, edge_sti_armed ? string'("due on the reset edge") : string'("not due")));
+    end
+    sti_offer_in_reset = 1'b0;
+    if (armed == 0) begin
+      fail("no core reset met a sti_tready pulse due on its reset edge");
+    end
+  endtask
+
+  // Core reset with a frame's header held on flt_, flt_ready rising lead
+  // cycles before rst_n falls
+  task automatic reset_edge_flt(bit test);
+    int armed = 0;
+    note(test ? "core reset against a flt_ beat in test mode" : "core reset against a flt_ beat");
+    for (int lead = 0; lead <= 2; lead++) begin
+      int seq = generate_frame(1, 1, 32'h7, 32'h100, ContentZero, 8, 8);
+      longint start;
+      configure(seq);
+      flt_hold = 1'b1;
+      send_frame(seq);
+      start = cycle;
+      while (!flt_valid && cycle - start < frame_limit) begin
+        @(negedge clk);
+      end
+      if (!flt_valid) begin
+        fail($sformatf("frame %0d: flt_valid never rose", seq));
+        flt_hold = 1'b0;
+        break;
+      end
+      repeat (4) @(negedge clk);
+      test_mode = test;
+      edge_flt_beats = 0;
+      edge_flt_armed = 1'b0;
+      repeat (4) @(negedge clk);
+      fork
+        begin
+          repeat (2 - lead) @(negedge clk);
+          flt_hold = 1'b0;
+        end
+        begin
+          @(negedge clk);
+          core_reset(16);
+        end
+      join
+      armed += edge_flt_armed;
+      note($sformatf("flt_ready up %0d cycles before rst_n fell, flt_ beats taken %0d, flt_valid %s", lead,
+                     edge_flt_beats, edge_flt_armed ? string'("due on the reset edge") : string'("not due")));
+
+      // Leave test mode once the synchronizers have settled
+      repeat (4) @(negedge clk);
+      test_mode = 1'b0;
+    end
+    if (armed == 0) begin
+      fail(test ? "no core reset met a flt_ beat due on its reset edge in test mode" :
+                  "no core reset met a flt_ beat due on its reset edge");
+    end
+  endtask
+
+  // Each reset met by a handshake due on the edge at which the domain is reset
+  task automatic test_reset_edge();
+    power_on();
+    edge_watch = 1'b1;
+    reset_edge_commit();
+    reset_edge_sti();
+    reset_edge_flt(1'b0);
+    reset_edge_flt(1'b1);
+    edge_watch = 1'b0;
+
+    // Recover with a plain frame
+    begin
+      int seq = generate_frame(1, 1, 32'h5, 32'h100, ContentZero, 8, 8);
+      run_frames('{seq});
+    end
+    drain();
+  endtask
