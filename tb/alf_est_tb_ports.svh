@@ -37,11 +37,11 @@
   endfunction
 
   // Check that no port of a domain in reset offers or accepts a transfer.
-  // The reset synchronizer and the output register take three edges after
-  // the reset input falls, so the check starts at the fourth edge.
+  // The domain is reset on the third edge that samples its reset input low,
+  // or on the first in test mode, so the check starts at that edge.
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (core_low_edges >= 3) begin
+      if (core_low_edges >= reset_edge_index()) begin
         if (smp_ready) begin
           fail("smp_ready high during core reset");
         end
@@ -63,7 +63,7 @@
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      if (cfg_low_edges >= 3 && reg_ack) begin
+      if (cfg_low_edges >= reset_edge_index() && reg_ack) begin
         fail("reg_ack high during configuration reset");
       end
       cfg_low_edges <= cfg_low_edges + 1;
