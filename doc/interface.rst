@@ -372,8 +372,8 @@ acknowledged exactly two cycles after the previous ``reg_ack``.
      - Write: send the configuration to the core. Read: [0] transfer busy,
        [1] commit waiting. Bit 1 can be set while bit 0 is clear. Once
        ``COMMIT`` reads 0, the core holds the snapshot of the last ``COMMIT``
-       write, unless a core reset has fallen since that write (see
-       `Resets`_).
+       write, unless a reset of either domain has fallen since that write
+       (see `Resets`_ for both).
    * - 0x14
      - ``STATUS``
      - RO
