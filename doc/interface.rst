@@ -140,7 +140,8 @@ edge of ``clk`` at which valid and ready are both high. A source never drops
 valid or changes data before its beat transfers. ``alf_est`` never makes a
 valid depend on a ready of the same port, and its ready outputs do not depend
 combinationally on any input. The one exception is test mode, in which
-``rst_n`` gates ``smp_ready`` and ``sto_tvalid`` directly.
+``rst_n`` gates ``smp_ready``, ``sti_tready``, ``sto_tvalid`` and
+``flt_valid`` directly, and ``cfg_rst_n`` gates ``reg_ack``.
 
 Sample beat
 -----------
@@ -329,7 +330,8 @@ The register port is a request/acknowledge port on ``cfg_clk``. You raise
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
 ``reg_ack`` is high. The block raises ``reg_ack`` for one cycle after each
 ``cfg_clk`` edge that samples ``reg_req`` high while ``reg_ack`` is low, so a
-new request is acknowledged in the cycle after it is raised. A write takes
+new request is acknowledged in the cycle after it is raised, unless a
+configuration reset meets it (see `Resets`_). A write takes
 effect on the edge at which ``reg_ack`` is high, and read data is valid on
 ``reg_rdata`` during that cycle. You can drop ``reg_req`` in the next cycle,
 or keep it high with new fields to start the next request, which is then
@@ -452,12 +454,13 @@ Resets
 Each reset is synchronized in its own clock domain by two flip-flops and
 resets that domain's flip-flops synchronously. Counted from the first edge
 of its clock that samples the reset input low, the domain works as usual on
-the first two edges and is reset from the third. A beat on ``flt_`` or
-``sti_`` can still transfer on the third edge, and a register write that
-would take effect on it is lost. From the fourth edge until the reset ends, no
-port behind the domain accepts a transfer: ``smp_ready``, ``sti_tready``,
-``sto_tvalid`` and ``flt_valid`` are low during a core reset, and
-``reg_ack`` is low during a configuration reset.
+the first two edges and is reset from the third. From the third edge until
+the reset ends, no port behind the domain takes part in a transfer, because
+``smp_ready``, ``sti_tready``, ``sto_tvalid`` and ``flt_valid`` go low after
+the second edge of a core reset, and ``reg_ack`` after the second edge of a
+configuration reset. A register request that is still raised then is
+acknowledged after the reset. In test mode the domain is reset from the
+first edge, and these outputs are low while its reset input is low.
 
 Both clocks must run during a reset. ``cfg_clk`` may stop while neither
 reset is asserted. The core then goes on deciding frames. Once the clock
