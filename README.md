@@ -13,26 +13,26 @@ SRAM macros, and the chip carries two of them, one on each pipe.
 
 ## Status
 
-**Signed off.** Run F15 (`runs/f15_one_commit.rst`), `make signoff` from a
-clean checkout of 09c7c58, built the design to GDS, gave SIGNOFF PASS with
-an empty `signoff/pending`, and every own check passed:
+**Not signed off at this commit.** Since b1c4373 the RTL holds `reg_ack`,
+`sti_tready` and `flt_valid` low while their domain is in reset, so that no
+transfer completes on the edge at which a domain is reset (the ALF
+estimator interface, Resets), and the testbench's `reset_edge` run covers
+it. That change needs a new layout. Run F16, `make signoff` from a clean
+clone of b1c4373, had not finished when this commit was made, and nothing
+of it is recorded here.
+
+The figures below come from run F15 (`runs/f15_one_commit.rst`), `make
+signoff` from a clean checkout of 09c7c58, which is the RTL before
+b1c4373. F15 built the design to GDS, gave SIGNOFF PASS with an empty
+`signoff/pending`, and every own check passed:
 
 ```
 SIGNOFF PASS alf_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-Every stage, the sign-off run and the own checks ran at that one commit.
-Its detailed route peaked at 23.89 GB by `time`, under the 32 GB bar. Its
-routed and final databases, netlist and parasitics are byte for byte those
-of run F14 ECO (`runs/f14_clock_estimate.rst`), which had been built by two
-commits (f2b24b7 to detailed routing, 213e13b from the ECO stage on), so
-F15's figures equal F14 ECO's and the table below names F15. The release
-bars (`signoff run --release`) passed on F14 ECO's copy of the same
-database (29 checks, the record 21 of 21), and `make handoff` wrote the
-views from F15's database and read them back. Release 2.0 is commit
-9a881a3 on F15's database (`doc/release.rst`), and the README's figures
-come from F15 at 09c7c58. The commits after the release change only
-documents. The RTL and the pin order are frozen.
+Its detailed route peaked at 23.89 GB by `time`, under the 32 GB bar.
+Release 2.0 is commit 9a881a3 on F15's database (`doc/release.rst`), and it
+has the fault that b1c4373 mends. The pin order is frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,13 +73,14 @@ synthesized cells.
 ## Closed and open
 
 Closed: the specification, reference model and generated cases, the RTL of
-every unit (frozen), the testbench and four-state check, constraints for
+every unit, the testbench and four-state check, constraints for
 both modes with the SRAM arcs derated by the kit's corner spread, the
 frozen pin order, synthesis, the flow to GDS with scan chains stitched,
 the clock tree with the port registers within the skew limit and its clock
 wires estimated on M5, setup, hold, slew and fanout repaired, a power grid
 that routes clean and meets the drop limit, a detailed route under the
-32 GB bar, the complete sign-off of one commit (F15, SIGNOFF PASS), the
+32 GB bar, the complete sign-off of one commit (F15, SIGNOFF PASS, of the
+RTL before b1c4373), the
 release bars on the same database, the frame latency at the largest
 picture (296,622 cycles), the reset cases of the requirements (the design
 review's Reset cases), the integration notes (`doc/integration.rst`), and
@@ -87,6 +88,11 @@ the hand-off views, built from F15's database and read back.
 
 Open:
 
+- **Layout of the reset mend**: the RTL of b1c4373 has no signed-off
+  layout yet. Its testbench runs pass on RTL (13 of 13 by `make bench`, in
+  67.1 s, at 4e6fa86), and the new `reset_edge` run and the tightened
+  reset check fail on the RTL before b1c4373 (the commit messages of
+  c3f7d07 and 4e6fa86 give the lines).
 - **Route memory**: F15's detailed route peaked at 23.89 GB by `time`
   (router's own peak 23,329 MB), under the 32 GB bar; F12's, on the same
   placement with the old clock-wire estimate, peaked at 32.65 GB. The peak
