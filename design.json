@@ -77,8 +77,7 @@
       "+test=reset_cfg +seed=9",
       "+test=reset_commit +seed=10",
       "+test=reset_status +seed=11",
-      "+test=back_to_back +case=short +seed=12",
-      "+test=reset_edge +seed=13"
+      "+test=back_to_back +case=short +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -202,7 +202,7 @@ and final netlists.
        ``cfg_clk`` phases from a random state. The RTL bench runs start from
        zeros and apply random traffic before the first reset.
    * - A handshake due on the edge at which a domain is reset
-     - ``reset_edge``
+     - ``reset_core`` (its ``reset_edge`` sweeps)
      - Each reset falls so that ``reg_ack``, ``sti_tready`` or ``flt_valid``
        would be high on its third edge (the first in test mode), swept over
        three or four cycles. The register master holds a ``COMMIT`` request

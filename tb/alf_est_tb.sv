@@ -266,6 +266,7 @@ module alf_est_tb;
     wait (started);
     if (test_name == "reset_core") begin
       test_reset_core();
+      reset_edge_sweeps();
       finish_bench();
     end
   end

@@ -1334,8 +1334,7 @@
   endtask
 
   // Each reset met by a handshake due on the edge at which the domain is reset
-  task automatic test_reset_edge();
-    power_on();
+  task automatic reset_edge_sweeps();
     edge_watch = 1'b1;
     reset_edge_commit();
     reset_edge_sti();
@@ -1349,4 +1348,9 @@
       run_frames('{seq});
     end
     drain();
+  endtask
+
+  task automatic test_reset_edge();
+    power_on();
+    reset_edge_sweeps();
   endtask
