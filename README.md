@@ -16,10 +16,10 @@ SRAM macros, and the chip carries two of them, one on each pipe.
 **Not signed off at this commit.** Since b1c4373 the RTL holds `reg_ack`,
 `sti_tready` and `flt_valid` low while their domain is in reset, so that no
 transfer completes on the edge at which a domain is reset (the ALF
-estimator interface, Resets), and the testbench's `reset_edge` run covers
-it. That change needs a new layout. Run F16, `make signoff` from a clean
-clone of b1c4373, had not finished when this commit was made, and nothing
-of it is recorded here.
+estimator interface, Resets), and the testbench's `reset_core` run
+covers it with its `reset_edge` sweeps. That change needs a new layout.
+Run F16, `make signoff` from a clean clone of b1c4373, had not finished
+when this commit was made, and nothing of it is recorded here.
 
 The figures below come from run F15 (`runs/f15_one_commit.rst`), `make
 signoff` from a clean checkout of 09c7c58, which is the RTL before
@@ -89,10 +89,10 @@ the hand-off views, built from F15's database and read back.
 Open:
 
 - **Layout of the reset mend**: the RTL of b1c4373 has no signed-off
-  layout yet. Its testbench runs pass on RTL (13 of 13 by `make bench`, in
-  67.1 s, at 4e6fa86), and the new `reset_edge` run and the tightened
-  reset check fail on the RTL before b1c4373 (the commit messages of
-  c3f7d07 and 4e6fa86 give the lines).
+  layout yet. The testbench's 12 runs pass on its RTL (`make bench` at
+  ee7b4bf, 75.1 s), and the new `reset_edge` sweeps in the `reset_core`
+  run and the tightened reset check fail on the RTL before b1c4373 (the
+  commit messages of 4e6fa86 and ee7b4bf give the lines).
 - **Route memory**: F15's detailed route peaked at 23.89 GB by `time`
   (router's own peak 23,329 MB), under the 32 GB bar; F12's, on the same
   placement with the old clock-wire estimate, peaked at 32.65 GB. The peak
