@@ -106,7 +106,7 @@ module alf_regs #(
   end
 
   // Hold the acknowledge low while the domain is in reset, so that a request
-  // met by the reset edge is acknowledged after the reset instead of lost
+  // that meets the reset edge is acknowledged after the reset
   assign reg_ack = ack_pending && !cfg_rst;
 
   // Select the read data
