@@ -193,9 +193,13 @@
     streams_clear();
   endfunction
 
-  // Core reset of a given length in clk cycles, released at a falling edge
-  task automatic core_reset(int length);
-    @(negedge clk);
+  // Core reset of a given length in clk cycles, released at a falling edge.
+  // With now set, the caller stands on a falling edge and the reset falls
+  // at once.
+  task automatic core_reset(int length, bit now = 1'b0);
+    if (!now) begin
+      @(negedge clk);
+    end
     rst_n = 1'b0;
     core_abort = 1'b1;
     core_resets++;
@@ -210,9 +214,13 @@
     join_none
   endtask
 
-  // Configuration reset of a given length in cfg_clk cycles
-  task automatic cfg_reset(int length);
-    @(negedge cfg_clk);
+  // Configuration reset of a given length in cfg_clk cycles. With now set,
+  // the reset falls at once, and the caller must stand clear of a rising
+  // edge of cfg_clk.
+  task automatic cfg_reset(int length, bit now = 1'b0);
+    if (!now) begin
+      @(negedge cfg_clk);
+    end
     cfg_rst_n = 1'b0;
     cfg_resets++;
     repeat (length) @(negedge cfg_clk);

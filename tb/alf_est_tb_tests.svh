@@ -1169,14 +1169,21 @@
   endtask
 
   // Configuration reset against a COMMIT request that is raised lag cycles
-  // after cfg_rst_n falls. At lag 1 the acknowledge is due on the reset edge.
+  // after cfg_rst_n falls. The acknowledge is due on the reset edge at lag 1,
+  // or at lag -1 in test mode. In test mode the reset falls one cycle later,
+  // so that lag -2 can acknowledge on the last edge before the reset edge.
   // The master is not reset with the block and takes reg_ack on any edge.
-  task automatic reset_edge_commit();
+  task automatic reset_edge_commit(bit test);
     int armed = 0;
-    note("configuration reset against a COMMIT request");
-    for (int lag = -1; lag <= 2; lag++) begin
+    int lead = test ? 1 : 0;
+    note(test ? "configuration reset against a COMMIT request in test mode" :
+                "configuration reset against a COMMIT request");
+    for (int lag = -1 - lead; lag <= 2 - lead; lag++) begin
       logic [31:0] value;
       int waited = 0;
+      int resets = cfg_resets;
+      bit early = 1'b0;
+      bit last_before;
       int ack_edge;
       int ack_delay;
       int polls;
@@ -1184,11 +1191,15 @@
       write_config(32'h2, 32'h0101, 32'h40);
       reg_acquire();
       cfg_align();
+      test_mode = test;
       edge_reg_armed = 1'b0;
       fork
-        cfg_reset(4);
         begin
-          repeat (1 + lag) @(negedge cfg_clk);
+          repeat (lead) @(negedge cfg_clk);
+          cfg_reset(4);
+        end
+        begin
+          repeat (lead + 1 + lag) @(negedge cfg_clk);
           reg_req = 1'b1;
           reg_we = 1'b1;
           reg_addr = AddrCommit;
@@ -1197,27 +1208,27 @@
             @(posedge cfg_clk);
             waited++;
           end while (!reg_ack && waited < 24);
+          early = cfg_resets == resets;
           @(negedge cfg_clk);
           reg_req = 1'b0;
         end
       join
       ack_edge = edge_ack_edge;
       ack_delay = int'(cfg_cycle - cfg_release_cycle);
+      last_before = test ? early : ack_edge == 1;
       armed += edge_reg_armed;
+
       if (waited >= 24) begin
         fail($sformatf("lag %0d: COMMIT request held across a configuration reset never acknowledged", lag));
         reg_release();
-        continue;
-      end
-
-      // Check that an acknowledged commit was taken
-      if (ack_edge < 0 || ack_edge >= 2) begin
+      end else if (!early && (ack_edge < 0 || ack_edge >= reset_edge_index())) begin
+        // Check that a commit acknowledged after the reset was taken
         reg_access(1'b0, AddrCommit, '0, value);
         reg_release();
-        note($sformatf("lag %0d: COMMIT acknowledged %s, COMMIT then reads %08h", lag,
+        note($sformatf("lag %0d: COMMIT acknowledged %s, COMMIT then reads %08h%s", lag,
                        ack_edge < 0 ? string'("after the reset") :
                                       $sformatf("on cfg_clk edge %0d of the reset", ack_edge + 1),
-                       value));
+                       value, edge_reg_armed ? string'(", reg_ack was due on the reset edge") : string'("")));
         if (value[1:0] == 2'b00) begin
           fail($sformatf("lag %0d: COMMIT reads %08h right after its acknowledged write, the commit was lost", lag,
                          value));
@@ -1227,35 +1238,42 @@
                          ack_delay));
         end
         wait_commit_idle(polls);
-        continue;
-      end
-      reg_release();
-      note($sformatf("lag %0d: COMMIT acknowledged on cfg_clk edge %0d of the reset, before the reset edge", lag,
-                     ack_edge + 1));
-      wait_commit_idle(polls);
+      end else begin
+        reg_release();
+        note($sformatf("lag %0d: COMMIT acknowledged %s, before the reset edge", lag,
+                       early ? string'("before cfg_rst_n fell") :
+                               $sformatf("on cfg_clk edge %0d of the reset", ack_edge + 1)));
+        wait_commit_idle(polls);
 
-      // Check that the staged configuration of that commit reached the core
-      if (ack_edge == 1) begin
-        int seq = generate_frame(1, 1, 32'h2, 32'h40, ContentZero, 8, 8);
-        send_frame(seq);
-        wait_done(seq);
-        if (!fr[seq].done) begin
-          fail($sformatf("frame %0d after a COMMIT acknowledged on the second reset edge was never decided", seq));
-        end else begin
-          note($sformatf("frame %0d decided with luma_on %0b under the committed CTRL 2", seq, fr[seq].header[8]));
+        // Check that a commit acknowledged on the last edge before the reset
+        // edge brought its staged configuration to the core
+        if (last_before) begin
+          int seq = generate_frame(1, 1, 32'h2, 32'h40, ContentZero, 8, 8);
+          send_frame(seq);
+          wait_done(seq);
+          if (!fr[seq].done) begin
+            fail($sformatf("frame %0d after a COMMIT acknowledged just before the reset edge was never decided", seq));
+          end else begin
+            note($sformatf("frame %0d decided with luma_on %0b under the committed CTRL 2", seq, fr[seq].header[8]));
+          end
         end
       end
+
+      // Leave test mode long after the reset, with both synchronizers settled
+      test_mode = 1'b0;
     end
     if (armed == 0) begin
-      fail("no configuration reset met a COMMIT acknowledge due on its reset edge");
+      fail(test ? "no configuration reset met a COMMIT acknowledge due on its reset edge in test mode" :
+                  "no configuration reset met a COMMIT acknowledge due on its reset edge");
     end
   endtask
 
   // Core reset during a pass's statistics read-back, delay cycles after a
-  // beat, with the DMA keeping its beat on offer
-  task automatic reset_edge_sti();
+  // beat, with the DMA keeping its beat on offer. The pass's next sti_tready
+  // pulse is due on the reset edge at delay 2, or at delay 1 in test mode.
+  task automatic reset_edge_sti(bit test);
     int armed = 0;
-    note("core reset against a statistics beat");
+    note(test ? "core reset against a statistics beat in test mode" : "core reset against a statistics beat");
     sti_offer_in_reset = 1'b1;
     for (int delay = 0; delay < 3; delay++) begin
       int seq = generate_frame(1, 1, 32'h7, 32'h100, ContentZero, 8, 8);
@@ -1263,12 +1281,14 @@
       configure(seq);
       edge_sti_beats = 0;
       send_frame(seq);
+      test_mode = test;
       start = cycle;
       while (!(edge_sti_beats >= 4 && edge_sti_cycle == cycle - 1) && cycle - start < frame_limit) begin
         @(negedge clk);
       end
       if (edge_sti_beats < 4) begin
         fail($sformatf("frame %0d: the decision pass never took statistics", seq));
+        test_mode = 1'b0;
         break;
       end
       repeat (delay) @(negedge clk);
@@ -1277,10 +1297,15 @@
       armed += edge_sti_armed;
       note($sformatf("rst_n first sampled low %0d edges after a sti_ beat, sti_ beats taken %0d, sti_tready %s",
                      delay + 2, edge_sti_beats, edge_sti_armed ? string'("due on the reset edge") : string'("not due")));
+
+      // Leave test mode once the synchronizers have settled
+      repeat (4) @(negedge clk);
+      test_mode = 1'b0;
     end
     sti_offer_in_reset = 1'b0;
     if (armed == 0) begin
-      fail("no core reset met a sti_tready pulse due on its reset edge");
+      fail(test ? "no core reset met a sti_tready pulse due on its reset edge in test mode" :
+                  "no core reset met a sti_tready pulse due on its reset edge");
     end
   endtask
 
@@ -1333,13 +1358,123 @@
     end
   endtask
 
+  // Both resets falling together, with a frame's header held on flt_ and a
+  // COMMIT request raised at the cfg_clk falling edge lag cycles after the
+  // first one that follows the fall. At lag 0 the acknowledge is due on the
+  // configuration reset edge. In every round flt_ready rises so that the
+  // header is due on the core reset edge.
+  task automatic reset_edge_both();
+    int reg_armed = 0;
+    int flt_armed = 0;
+    note("both resets against a COMMIT request and a flt_ header");
+    for (int lag = -2; lag <= 0; lag++) begin
+      int seq = generate_frame(1, 1, 32'h7, 32'h100, ContentZero, 8, 8);
+      logic [31:0] value;
+      int waited = 0;
+      int ack_edge;
+      int ack_delay;
+      int polls;
+      longint start;
+      configure(seq);
+      flt_hold = 1'b1;
+      send_frame(seq);
+      start = cycle;
+      while (!flt_valid && cycle - start < frame_limit) begin
+        @(negedge clk);
+      end
+      if (!flt_valid) begin
+        fail($sformatf("frame %0d: flt_valid never rose", seq));
+        flt_hold = 1'b0;
+        break;
+      end
+
+      // Stage a configuration for the request
+      write_config(32'h2, 32'h0101, 32'h40);
+      reg_acquire();
+      cfg_align();
+      edge_reg_armed = 1'b0;
+      edge_flt_armed = 1'b0;
+      edge_flt_beats = 0;
+      fork
+        begin
+          repeat (lag + 2) @(negedge cfg_clk);
+          reg_req = 1'b1;
+          reg_we = 1'b1;
+          reg_addr = AddrCommit;
+          reg_wdata = 32'h1;
+          do begin
+            @(posedge cfg_clk);
+            waited++;
+          end while (!reg_ack && waited < 24);
+          @(negedge cfg_clk);
+          reg_req = 1'b0;
+        end
+        begin
+          // Drop both resets at a clk falling edge early in the low half of
+          // cfg_clk, so that neither clock has a rising edge at that time
+          @(negedge cfg_clk);
+          do begin
+            @(negedge clk);
+          end while ($realtime - cfg_fall_time < 0.1);
+          fork
+            core_reset(16, 1'b1);
+            cfg_reset(4, 1'b1);
+            begin
+              @(negedge clk);
+              flt_hold = 1'b0;
+            end
+          join
+        end
+      join
+      ack_edge = edge_ack_edge;
+      ack_delay = int'(cfg_cycle - cfg_release_cycle);
+      reg_armed += edge_reg_armed;
+      flt_armed += edge_flt_armed;
+      note($sformatf("lag %0d: COMMIT acknowledged %s, COMMIT %s, flt_ beats taken %0d, flt_valid %s", lag,
+                     ack_edge < 0 ? string'("after the resets") :
+                                    $sformatf("on cfg_clk edge %0d of the reset", ack_edge + 1),
+                     edge_reg_armed ? string'("due on the reset edge") : string'("not due"), edge_flt_beats,
+                     edge_flt_armed ? string'("due on the reset edge") : string'("not due")));
+
+      if (waited >= 24) begin
+        fail($sformatf("lag %0d: COMMIT request held across both resets never acknowledged", lag));
+        reg_release();
+      end else if (ack_edge < 0 || ack_edge >= reset_edge_index()) begin
+        // Check that a commit acknowledged after the resets was taken
+        reg_access(1'b0, AddrCommit, '0, value);
+        reg_release();
+        if (value[1:0] == 2'b00) begin
+          fail($sformatf("lag %0d: COMMIT reads %08h right after its acknowledged write, the commit was lost", lag,
+                         value));
+        end
+        if (ack_delay > 4) begin
+          fail($sformatf("lag %0d: COMMIT held across both resets acknowledged %0d cfg_clk cycles after them", lag,
+                         ack_delay));
+        end
+        wait_commit_idle(polls);
+      end else begin
+        reg_release();
+        wait_commit_idle(polls);
+      end
+    end
+    if (reg_armed == 0) begin
+      fail("no pair of resets met a COMMIT acknowledge due on the configuration reset edge");
+    end
+    if (flt_armed == 0) begin
+      fail("no pair of resets met a flt_ header due on the core reset edge");
+    end
+  endtask
+
   // Each reset met by a handshake due on the edge at which the domain is reset
   task automatic reset_edge_sweeps();
     edge_watch = 1'b1;
-    reset_edge_commit();
-    reset_edge_sti();
+    reset_edge_commit(1'b0);
+    reset_edge_commit(1'b1);
+    reset_edge_sti(1'b0);
+    reset_edge_sti(1'b1);
     reset_edge_flt(1'b0);
     reset_edge_flt(1'b1);
+    reset_edge_both();
     edge_watch = 1'b0;
 
     // Recover with a plain frame
