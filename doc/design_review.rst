@@ -205,13 +205,15 @@ and final netlists.
      - ``reset_core`` (its ``reset_edge`` sweeps)
      - Each reset falls so that ``reg_ack``, ``sti_tready`` or ``flt_valid``
        would be high on its third edge (the first in test mode), swept over
-       three or four cycles. The register master holds a ``COMMIT`` request
-       through the reset and the DMA keeps its beat on offer. No port behind
-       the domain may be high from that edge until the reset ends, a commit
-       acknowledged before the reset edge must reach the core, and one
-       acknowledged after the reset must show in ``COMMIT``. Each sweep
-       fails if none of its resets had a transfer due on the reset edge.
-       Every other run checks the same ports from the reset edge on.
+       three or four cycles, in function and in test mode, and both resets
+       fall together in three more rounds. The register master holds a
+       ``COMMIT`` request through the reset and the DMA keeps its beat on
+       offer. No port behind the domain may be high from that edge until
+       the reset ends, a commit acknowledged before the reset edge must
+       reach the core, and one acknowledged after the reset must show in
+       ``COMMIT``. Each sweep fails if none of its resets had a transfer due
+       on the reset edge. Every other run checks the same ports from the
+       reset edge on.
    * - Each cycle of a configuration transfer
      - ``reset_commit``, ``be2-regs``
      - ``reset_commit`` starts a core reset at each ``clk`` cycle 0 to 40

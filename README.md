@@ -90,9 +90,9 @@ Open:
 
 - **Layout of the reset mend**: the RTL of b1c4373 has no signed-off
   layout yet. The testbench's 12 runs pass on its RTL (`make bench` at
-  ee7b4bf, 75.1 s), and the new `reset_edge` sweeps in the `reset_core`
+  f0af4ad, 64.0 s), and the new `reset_edge` sweeps in the `reset_core`
   run and the tightened reset check fail on the RTL before b1c4373 (the
-  commit messages of 4e6fa86 and ee7b4bf give the lines).
+  commit messages of 4e6fa86, ee7b4bf and f0af4ad give the lines).
 - **Route memory**: F15's detailed route peaked at 23.89 GB by `time`
   (router's own peak 23,329 MB), under the 32 GB bar; F12's, on the same
   placement with the old clock-wire estimate, peaked at 32.65 GB. The peak
