@@ -174,6 +174,19 @@ counts, and its route peaked at 23.89 GB by ``time``. Every figure of the
 README's table now comes from F15's sign-off run or its own checks, except
 the frame latencies. F15's database is release 2.0's.
 
+F16
+---
+
+F16 (F16 record) is ``make signoff`` from a clean clone of b1c4373, whose
+RTL holds ``reg_ack``, ``sti_tready`` and ``flt_valid`` low while their
+domain is in reset. It is the first build since F15 with a new netlist
+(107,243 synthesized cells against 107,142). Up to global routing its
+figures lie close to F15's: no overflow, and setup +9.96 ps and hold
++15.0 ps on the global-route estimate. It was in the fifth of the router's
+iterations when the session that started it ended, so it has no sign-off
+figure, and the README's table stays F15's, which is of the RTL before
+b1c4373.
+
 Sign-off and hand-off
 ---------------------
 
@@ -264,9 +277,16 @@ Known limits
   walk's ``row_count`` (``alf_ctu_region``) at 0, and no legal picture
   reaches that bit: the last region row holds H - 3((H + 1) / 4) CTU rows,
   at most 10 at the largest legal height of 34 CTUs, and bit 4 needs 17.
-* The testbench's 12 runs take 64 s in F9's sign-off run (102 s on F7's
-  machine), over the 40 s that keeps gate simulation and mutants short,
-  because every decision pass is about 150,000 cycles.
+* The testbench's 12 runs take 63.0 s in F15's sign-off run and 64.0 s by
+  ``make bench`` at f0af4ad, over the 40 s that keeps gate simulation and
+  mutants short, because every decision pass is about 150,000 cycles.
+* The ``reset_edge`` sweeps check a ``COMMIT`` that is acknowledged after
+  a configuration reset at the ports only (``COMMIT`` shows it and goes
+  idle), because it carries the reset picture of 60 x 34 CTUs, too long a
+  frame for the bench. Both resets fall together in function mode only,
+  at one phase of ``cfg_clk``, and with no ``sti_`` beat due. ``smp_ready``
+  and ``sto_tvalid`` have no sweep of their own and are held to the
+  bench-wide check from the reset edge on.
 * The testbench runs at the rated clocks only, and two of its checks are
   wrong for a slower ``clk``, which the interface allows. Its
   ``wait_commit_idle`` fails on a ``COMMIT`` read of 0x2, which the

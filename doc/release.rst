@@ -39,6 +39,17 @@ port-register skew that release 1.0 left open, and run F14 ECO gave
 SIGNOFF PASS with the clock wires estimated on M5, but neither was a clean
 build of one commit.
 
+Known fault
+~~~~~~~~~~~
+
+In release 2.0, ``reg_ack``, ``sti_tready`` and ``flt_valid`` can be high
+in the cycle before the edge at which their domain is reset, so a
+register request, a statistics beat or a filter beat can complete on that
+edge, and a ``COMMIT`` acknowledged there is lost. In test mode
+``flt_valid`` can be high on the first edge of a core reset. The RTL of
+b1c4373 mends this (run F16, ``runs/f16_reset_mend.rst``), and no release
+has been made from it yet.
+
 Handed over
 ~~~~~~~~~~~
 

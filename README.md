@@ -18,8 +18,11 @@ SRAM macros, and the chip carries two of them, one on each pipe.
 transfer completes on the edge at which a domain is reset (the ALF
 estimator interface, Resets), and the testbench's `reset_core` run
 covers it with its `reset_edge` sweeps. That change needs a new layout.
-Run F16, `make signoff` from a clean clone of b1c4373, had not finished
-when this commit was made, and nothing of it is recorded here.
+Run F16 (`runs/f16_reset_mend.rst`), `make signoff` from a clean clone of
+b1c4373, had no global-route overflow and setup +9.96 ps and hold +15.0 ps
+on the global-route estimate, and it was in the fifth of the router's iterations
+when this commit was made. It has no sign-off figure, so the layout of
+the present RTL is not signed off.
 
 The figures below come from run F15 (`runs/f15_one_commit.rst`), `make
 signoff` from a clean checkout of 09c7c58, which is the RTL before
@@ -89,7 +92,10 @@ the hand-off views, built from F15's database and read back.
 Open:
 
 - **Layout of the reset mend**: the RTL of b1c4373 has no signed-off
-  layout yet. The testbench's 12 runs pass on its RTL (`make bench` at
+  layout yet. F16 did not finish inside the session that started it: this
+  session's machine ran every stage about 1.5 times slower than F15's, so
+  that a clean `make signoff` would take about 7.5 hours there, against
+  4 h 51 min for F15. The testbench's 12 runs pass on its RTL (`make bench` at
   f0af4ad, 64.0 s), and the new `reset_edge` sweeps in the `reset_core`
   run and the tightened reset check fail on the RTL before b1c4373 (the
   commit messages of 4e6fa86, ee7b4bf and f0af4ad give the lines).
