@@ -675,7 +675,10 @@ step:
 ``write_timing_model`` alone gives views that leave out the derates and
 carry the late clock-to-output delay only, and in the shift mode the kit's
 clock-gate conditions stop the gated clocks, so that most scan ports had
-no arc. Each view session therefore reads the flip-flop libraries without
+no arc. Each view is written in a session that loads the libraries of its
+own corner only: with several corners loaded, the timer gives the fast view
+the slow corner's clock-to-output delays, which would hide hold misses at
+the top. Each view session also reads the flip-flop libraries without
 those conditions (as sign-off does), measures the flat boundary figures of
 the routed database with OCV (input setup and hold, late and early clock
 to output, feedthroughs), and ``scripts/handoff_liberty.py`` moves the
