@@ -182,10 +182,11 @@ RTL holds ``reg_ack``, ``sti_tready`` and ``flt_valid`` low while their
 domain is in reset. It is the first build since F15 with a new netlist
 (107,243 synthesized cells against 107,142). Up to global routing its
 figures lie close to F15's: no overflow, and setup +9.96 ps and hold
-+15.0 ps on the global-route estimate. It was in the fifth of the router's
-iterations when the session that started it ended, so it has no sign-off
-figure, and the README's table stays F15's, which is of the RTL before
-b1c4373.
++15.0 ps on the global-route estimate. Its detailed route, run again from
+that global-route database, left no violation after its eighth iteration (6 h 19 min,
+peak 20,694,772 kB by ``time``). The ECO stage, the fill and
+the sign-off run have not run on it, so it has no sign-off figure, and the
+README's table stays F15's, which is of the RTL before b1c4373.
 
 Sign-off and hand-off
 ---------------------

@@ -110,35 +110,48 @@ F15's global-placement figure is CI's on 4442d9c, whose flow and RTL are
 F15's. This machine ran every stage about 1.5 times slower than F15's, on
 the same thread counts.
 
-Detailed routing, per iteration (``5_2_route.log``, 12 threads)::
+Detailed routing
+----------------
 
-  iteration                  F16 violations   F16 time   F15 violations   F15 time
-  0th optimization               33,282        47.0 min        34,053        30.7 min
-  1st optimization                4,080        55.8 min         4,241        35.1 min
-  2nd optimization                3,507        64.4 min         3,655        33.7 min
-  3rd optimization                  157        49.8 min            87        23.5 min
-  4th guides tiles         121 at 70%, 09:17                       12        17.1 min
+The first attempt at detailed routing stopped in its fifth iteration when
+the session that started it ended. The route was then run again in the
+same clone, moved to c364524 (no file that the flow reads differs from
+b1c4373's but one RTL comment), by ``make signoff SIGNOFF_JOBS=12`` at
+15:00 on 2026-12-28. Every earlier stage was up to date, and the route
+started from the same global-route database (``5_1_grt.odb``, sha1
+0e94b1280a6ae954e6c177fba03bd88d7635c167). The second attempt repeated
+the first one's violation counts exactly, iteration for iteration, as far
+as the first had gone.
 
-The router's own peak stood at 20,249 MB through the third iteration
-(F15: 20,326 MB after its first).
+Per iteration (``5_2_route.log``, 12 threads), F16 and F15::
 
-F16 was still in detailed routing when this record was written, and the
-end of the session stops it, so it gave no routed database and no
-sign-off figure. The layout of b1c4373 is therefore not signed off, and
-the README's table stays F15's. Its global route had no overflow, and its
-router iterations so far left about as many violations as F15's, apart
-from the third (157 against 87). The route's last iterations, its peak
-memory, the ECO stage and sign-off have not run.
+  F16 iteration          violations   time       F15 iteration          violations   time
+  0th optimization           33,282   55.1 min   0th optimization           34,053   30.7 min
+  1st optimization            4,080   69.3 min   1st optimization            4,241   35.1 min
+  2nd optimization            3,507   74.4 min   2nd optimization            3,655   33.7 min
+  3rd optimization              157   48.8 min   3rd optimization               87   23.5 min
+  4th optimization                9   37.8 min   4th guides tiles               12   17.1 min
+  5th guides tiles                2   13.9 min   5th guides tiles               12    0.2 min
+  6th guides tiles                2    5.6 min   6th stubborn tiles              0   27.6 min
+  7th stubborn tiles              0   67.7 min
 
-At the speed of this session's machine, F16 reached the fifth of the router's
-iterations (its 4th guides tiles iteration) 5 h 04 min after it started, and the rest of ``make signoff``
-(two or three more iterations, the fill and ECO stage, about 45 minutes
-of sign-off and the own checks) would take about 2.5 hours more. A clean
-``make signoff`` of this RTL therefore needs more than the six hours in
-which a session must land, on a machine this slow, and about 4 h 50 min
-on one as fast as F15's. F16's global-route database (``5_1_grt``, sha1
-0e94b1280a6ae954e6c1 in the flow's log) lies only in F16's build folder,
-outside the repository.
+The route left no violation after its eighth iteration. By ``time`` the
+stage took 6 h 19 min 11 s (CPU 543%) and peaked at 20,694,772 kB, under
+the 32 GB bar and below F15's 23,888,416 kB (router's own peak
+20,210 MB); the stubborn-tiles iteration held about 13.8 GB on its two
+violations. Its wire is 630,060 um with 1,118,994 vias. The routed database
+``5_2_route.odb`` (sha1 84acc93527bf7112610a270b46607062426995a1) was
+written at 21:20, and the run was stopped in the ECO stage that followed,
+since the session had to end. The ECO stage, the fill,
+the final report and GDS, the sign-off run and the own checks have not
+run, and the layout of b1c4373 is not signed off. The routed database
+lies only in F16's build folder, outside the repository; ``make signoff``
+in that clone goes on from it.
+
+A clean ``make signoff`` of this RTL on this machine takes about 9 hours
+(38 min to detailed placement, 16 for the tree, 24 for global routing,
+6 h 19 min for detailed routing, and about 75 min for the rest at
+F15's ratio), more than the six in which a session must land.
 
 The picture ``runs/f16_grt_units.png`` is F16's global-route database
 (cells coloured by unit, before fill). The floorplan and the units' places

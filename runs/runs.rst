@@ -23,8 +23,8 @@ the first pass under the outline goal and the SRAM corner derates) and
 ``f14_clock_estimate.rst`` (the route-memory diagnosis, trial T2 on the
 clock-wire estimate, F13 and F14) and ``f15_one_commit.rst`` (F15, the
 sign-off of one commit, and the release run on F14 ECO's database) and
-``f16_reset_mend.rst`` (the reset mend of b1c4373 and F16, which did not
-finish). From
+``f16_reset_mend.rst`` (the reset mend of b1c4373 and F16, routed but not
+signed off). From
 F6 on, slack is sign-off's flat timing on the routed database.
 ``own_checks.rst`` shows the project's own checks failing on bad inputs.
 
@@ -277,12 +277,12 @@ F6 on, slack is sign-off's flat timing on the routed database.
      - 107,142 synthesized cells, 114,436 placed cells, 56.33% of the core; every database byte for byte F14 ECO's
    * - F16
      - b1c4373 clean checkout, ``make signoff`` (moved to bc52977 during global routing)
-     - detailed routing, fifth iteration, when the session ended
+     - detailed routing, run again from its global route; routed, ECO stage not run
      - +9.96 (global route)
      - 0
      - +15.0 (global route)
      - 0
-     - 33,282 after the first iteration, 157 after the fourth
+     - 0 after the eighth iteration (router)
      - 107,243 synthesized cells; 119,465 instances at global route, 56.2% of the core
 
 Detailed routing
@@ -352,6 +352,6 @@ are those that the router ran before its violations reached 0.
    * - F16
      - jemalloc, 1.14 um
      - 33,282
-     - not reached; 157 after the fourth
-     - over 4 h 05 min, not finished (09:17)
-     - router's count 20,249 MB through the fourth iteration (the router's 3rd)
+     - 8
+     - 6 h 19 min (second attempt; the first stopped in its fifth iteration)
+     - 20,694,772 kB (router's count 20,210 MB, in the first iteration; the stubborn-tiles iteration on 2 violations held about 13.8 GB)

@@ -20,8 +20,10 @@ estimator interface, Resets), and the testbench's `reset_core` run
 covers it with its `reset_edge` sweeps. That change needs a new layout.
 Run F16 (`runs/f16_reset_mend.rst`), `make signoff` from a clean clone of
 b1c4373, had no global-route overflow and setup +9.96 ps and hold +15.0 ps
-on the global-route estimate, and it was in the fifth of the router's iterations
-when this commit was made. It has no sign-off figure, so the layout of
+on the global-route estimate. Its detailed route, run again from that
+global-route database, left no violation after its eighth iteration
+(6 h 19 min, peak 20,694,772 kB by `time`, under the 32 GB bar). The ECO
+stage, the fill and the sign-off run have not run on it, so the layout of
 the present RTL is not signed off.
 
 The figures below come from run F15 (`runs/f15_one_commit.rst`), `make
@@ -92,13 +94,16 @@ the hand-off views, built from F15's database and read back.
 Open:
 
 - **Layout of the reset mend**: the RTL of b1c4373 has no signed-off
-  layout yet. F16 did not finish inside the session that started it: this
-  session's machine ran every stage about 1.5 times slower than F15's, so
-  that a clean `make signoff` would take about 7.5 hours there, against
-  4 h 51 min for F15. The testbench's 12 runs pass on its RTL (`make bench` at
-  f0af4ad, 64.0 s), and the new `reset_edge` sweeps in the `reset_core`
-  run and the tightened reset check fail on the RTL before b1c4373 (the
-  commit messages of 4e6fa86, ee7b4bf and f0af4ad give the lines).
+  layout yet. The machine that runs F16 takes each stage 1.5 to 2.2 times
+  as long as F15's did: F16's detailed route alone took 6 h 19 min, against
+  2 h 53 min for F15, so that a clean `make signoff` there takes about
+  9 hours. F16's databases, up to the routed `5_2_route.odb`, lie in its
+  build folder, outside the repository, and the ECO stage, fill, sign-off
+  run and own checks remain to run from them. The testbench's 12 runs pass on its RTL
+  (`make bench` at f0af4ad, 64.0 s), and the new `reset_edge` sweeps in
+  the `reset_core` run and the tightened reset check fail on the RTL
+  before b1c4373 (the commit messages of 4e6fa86, ee7b4bf and f0af4ad give
+  the lines).
 - **Route memory**: F15's detailed route peaked at 23.89 GB by `time`
   (router's own peak 23,329 MB), under the 32 GB bar; F12's, on the same
   placement with the old clock-wire estimate, peaked at 32.65 GB. The peak
