@@ -180,13 +180,21 @@ F16
 F16 (F16 record) is ``make signoff`` from a clean clone of b1c4373, whose
 RTL holds ``reg_ack``, ``sti_tready`` and ``flt_valid`` low while their
 domain is in reset. It is the first build since F15 with a new netlist
-(107,243 synthesized cells against 107,142). Up to global routing its
-figures lie close to F15's: no overflow, and setup +9.96 ps and hold
-+15.0 ps on the global-route estimate. Its detailed route, run again from
-that global-route database, left no violation after its eighth iteration (6 h 19 min,
-peak 20,694,772 kB by ``time``). The ECO stage, the fill and
-the sign-off run have not run on it, so it has no sign-off figure, and the
-README's table stays F15's, which is of the RTL before b1c4373.
+(107,243 synthesized cells against 107,142). Its detailed route, run again
+from its global-route database, left no violation after its eighth
+iteration (6 h 19 min, peak 20,694,772 kB by ``time``), and its build
+folder was lost before the ECO stage ran, so it has no sign-off figure.
+
+F17
+---
+
+F17 (F17 record) is ``make signoff`` from a clean clone of 0a4db06, whose
+RTL is b1c4373's. Its routed database is F16's file byte for byte, its
+route took 2 h 31 min and peaked at 20,766,100 kB by ``time``, the ECO
+stage found no slew miss, and it gave SIGNOFF PASS with every own check
+passed. Every figure of the README's table comes from F17's sign-off run
+or its own checks, except the frame latencies. Release 2.0 remains on
+F15's database, which has the reset fault that b1c4373 mends.
 
 Sign-off and hand-off
 ---------------------
@@ -244,15 +252,19 @@ checks the generated cases against their generator.
 Known limits
 ------------
 
-* Setup at SS is +20.2 ps, from ``flt_ready`` into the filter stream's
-  data word, hold at FF +3.9 ps, from ``smp_data[41]`` into
-  ``u_window/beat[41]``, and the worst slew 317.5 ps at SS against 320 ps,
-  in ``u_merge``'s group sum (F14 record).
+* The port-register skew of ``clk`` at SS is 45.0 ps against 45.45 ps
+  (``u_flush/entry_data[0][4]``, 44.6 ps before the mean), hold at FF
+  +2.2 ps, from ``u_window/beat[45]`` into ``u_window/g_slot[1].comp[1]``,
+  and setup at SS +21.6 ps, from ``flt_ready`` into the filter stream's
+  data word (F17 record). In F15 the skew was 26.7 ps and hold at FF
+  +3.9 ps. Hold inside a block can be 4 to 6 ps worse in flat timing at a
+  top than alone, so +2.2 ps may not hold in the chip.
 * The detailed router's stubborn-tiles iteration holds up to 45 workers
   for each cluster of the violations left until its batch ends, so the
   route's peak follows how many violations reach it: 32.65 GB for F12's
   16 and 23.80 GB for F14's 12 in four places (F14 record), and 23.89 GB
-  for F15's same 12 (F15 record). The flow does
+  for F15's same 12 (F15 record), and 20.77 GB for F17, whose peak came in
+  its 1st optimization iteration (F17 record). The flow does
   not bound that number, and every one of those violations lay at an M9
   strap's via-stack pad.
 * The DRC deck ran on 94 of the die's 468 windows. The kit has no antenna
@@ -278,8 +290,8 @@ Known limits
   walk's ``row_count`` (``alf_ctu_region``) at 0, and no legal picture
   reaches that bit: the last region row holds H - 3((H + 1) / 4) CTU rows,
   at most 10 at the largest legal height of 34 CTUs, and bit 4 needs 17.
-* The testbench's 12 runs take 63.0 s in F15's sign-off run and 64.0 s by
-  ``make bench`` at f0af4ad, over the 40 s that keeps gate simulation and
+* The testbench's 12 runs take 45.0 s in F17's sign-off run (F15: 63.0 s,
+  on another machine), over the 40 s that keeps gate simulation and
   mutants short, because every decision pass is about 150,000 cycles.
 * The ``reset_edge`` sweeps check a ``COMMIT`` that is acknowledged after
   a configuration reset at the ports only (``COMMIT`` shows it and goes

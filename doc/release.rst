@@ -47,8 +47,9 @@ in the cycle before the edge at which their domain is reset, so a
 register request, a statistics beat or a filter beat can complete on that
 edge, and a ``COMMIT`` acknowledged there is lost. In test mode
 ``flt_valid`` can be high on the first edge of a core reset. The RTL of
-b1c4373 mends this (run F16, ``runs/f16_reset_mend.rst``), and no release
-has been made from it yet.
+b1c4373 mends this. Run F17 (``runs/f17_reset_mend_signoff.rst``) is the
+signed-off layout of the mended RTL, and no release has been made from it
+yet, so release 2.0's layout (F15) carries the fault and F17's does not.
 
 Handed over
 ~~~~~~~~~~~

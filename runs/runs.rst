@@ -24,7 +24,8 @@ the first pass under the outline goal and the SRAM corner derates) and
 clock-wire estimate, F13 and F14) and ``f15_one_commit.rst`` (F15, the
 sign-off of one commit, and the release run on F14 ECO's database) and
 ``f16_reset_mend.rst`` (the reset mend of b1c4373 and F16, routed but not
-signed off). From
+signed off) and ``f17_reset_mend_signoff.rst`` (F17, the sign-off of the
+reset mend). From
 F6 on, slack is sign-off's flat timing on the routed database.
 ``own_checks.rst`` shows the project's own checks failing on bad inputs.
 
@@ -284,6 +285,15 @@ F6 on, slack is sign-off's flat timing on the routed database.
      - 0
      - 0 after the eighth iteration (router)
      - 107,243 synthesized cells; 119,465 instances at global route, 56.2% of the core
+   * - F17
+     - 0a4db06 clean checkout, ``make signoff`` (the RTL of b1c4373)
+     - GDS; SIGNOFF PASS, 27 checks (``lock`` passed in the project's checkout); every own check passed
+     - +21.6 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 33,282 after the first iteration, 0 after the eighth; 0 by sign-off's ``routing``, the deck clean in its 94 windows
+     - 107,243 synthesized cells, 114,214 placed cells, 56.21% of the core; routed database byte for byte F16's
 
 Detailed routing
 ----------------
@@ -355,3 +365,9 @@ are those that the router ran before its violations reached 0.
      - 8
      - 6 h 19 min (second attempt; the first stopped in its fifth iteration)
      - 20,694,772 kB (router's count 20,210 MB, in the first iteration; the stubborn-tiles iteration on 2 violations held about 13.8 GB)
+   * - F17
+     - jemalloc, 1.14 um
+     - 33,282
+     - 8
+     - 2 h 31 min (on a machine 2.5 times faster than F16's)
+     - 20,766,100 kB (router's count 20,279 MB, in the 1st optimization iteration); the same routed database as F16's
